@@ -97,14 +97,14 @@ SHELL := /bin/bash
 # A level's own scripts: one for each stage that sources it, and support scripts, which count for every stage.
 HOOK_DIR ?= flow/$(LEVEL)
 export HOOK_DIR
-HOOK_STAGES := floorplan pins macros pdn place
+HOOK_STAGES := floorplan pins macros pdn place stitch
 HOOK_SUPPORT := $(filter-out $(foreach stage,$(HOOK_STAGES),$(HOOK_DIR)/$(stage).tcl),$(wildcard $(HOOK_DIR)/*.tcl))
 hook = $(wildcard $(HOOK_DIR)/$(1).tcl) $(HOOK_SUPPORT)
 
 COMMON := flow/common.tcl $(FUNC_SDC) /opt/signoff/sdc.tcl $(MACRO_LEFS) $(MACRO_LIBS)
 SETTINGS := $(DESIGN) $(VT_PLACE) $(DONT_USE) $(CLOCK_PERIOD_PS)
 
-.PHONY: synth floorplan pins macros pdn scan gpl resize place cts grt route eco final gds scan-sim views abstract model clean ci FORCE
+.PHONY: synth floorplan pins macros pdn scan gpl resize place cts grt route eco final gds scan-sim views abstract model signoff checks clean ci FORCE
 FORCE:
 
 # Kit Liberty
@@ -144,8 +144,11 @@ $(BUILD)/2_3_macros.odb: $(HASH)/macros.sha
 
 $(HASH)/pdn.sha: FORCE $(BUILD)/2_3_macros.odb flow/pdn.tcl $(COMMON) $(call hook,pdn)
 	$(call hash_recipe,,$(SETTINGS))
+# The top's bump feed points go to sign-off from a committed copy, which must match the grid.
 $(BUILD)/2_4_pdn.odb: $(HASH)/pdn.sha
 	$(call openroad_stage,pdn)
+	$(if $(filter top,$(LEVEL)),@cmp $(BUILD)/bumps.toml signoff/fmb_top_bumps.toml || \
+		{ echo "the bumps differ from signoff/fmb_top_bumps.toml"; rm $@; exit 1; })
 
 # Scan flops and placement
 $(HASH)/scan.sha: FORCE $(BUILD)/2_4_pdn.odb flow/scan.tcl $(COMMON)
@@ -153,7 +156,8 @@ $(HASH)/scan.sha: FORCE $(BUILD)/2_4_pdn.odb flow/scan.tcl $(COMMON)
 $(BUILD)/2_5_scan.odb: $(HASH)/scan.sha
 	$(call openroad_stage,scan)
 
-$(HASH)/gpl.sha: FORCE $(BUILD)/2_5_scan.odb flow/gpl.tcl flow/scan_chains.tcl $(COMMON) $(call hook,place)
+$(HASH)/gpl.sha: FORCE $(BUILD)/2_5_scan.odb flow/gpl.tcl flow/scan_chains.tcl $(COMMON) $(call hook,place) \
+		$(call hook,stitch)
 	$(call hash_recipe,,$(SETTINGS))
 $(BUILD)/3_1_gpl.odb: $(HASH)/gpl.sha
 	$(call openroad_stage,gpl)
@@ -226,12 +230,16 @@ $(BUILD)/6_final.spef: $(BUILD)/6_final.odb flow/extract.tcl
 	$(call openroad_stage,extract)
 
 # GDS by KLayout from the DEF, with the cells' layouts and the platform's layer map
-GDS_LEFS := $(TECH_LEF) $(CELL_LEFS)
-GDS_CELLS := $(foreach vt,$(VT_PLACE),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+# At the top the tile's own GDS goes in, and the SRAMs, which the kit ships as LEF alone, stay empty.
+GDS_LEFS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+GDS_CELLS := $(foreach vt,$(VT_PLACE),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	$(if $(filter top,$(LEVEL)),build/tile/6_final.gds)
+GDS_EMPTY := $(if $(filter top,$(LEVEL)),fakeram*)
 $(BUILD)/6_final.gds: $(BUILD)/6_final.def flow/gds.py
 	@mkdir -p $(LOGS)
 	klayout -b -r flow/gds.py -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(GDS_LEFS)" \
-		-rd cells="$(GDS_CELLS)" -rd in_def=$< -rd top=$(DESIGN) -rd out=$(BUILD)/6_final_partial.gds 2>&1 | tee $(LOGS)/gds.log
+		-rd cells="$(GDS_CELLS)" -rd empty="$(GDS_EMPTY)" -rd in_def=$< -rd top=$(DESIGN) \
+		-rd out=$(BUILD)/6_final_partial.gds 2>&1 | tee $(LOGS)/gds.log
 	mv $(BUILD)/6_final_partial.gds $@
 
 # Routed timing and clock figures, one session a corner, the Vt share and the layout picture
@@ -249,10 +257,13 @@ $(BUILD)/6_report.txt: $(BUILD)/6_final.spef $(BUILD)/6_final.gds flow/final_rep
 		-rd png=$(BUILD)/6_final.png > $(LOGS)/routed_image.log 2>&1
 	cat $(foreach corner,$(FINAL_CORNERS),$(BUILD)/6_report_$(corner).txt) $(BUILD)/6_vt_share.txt > $@
 
-# Scan shift through every chain of the routed netlist
+# Scan shift through every chain of the routed netlist, at the top with the tile's netlist and
+# the SRAMs' models
+SRAM_MODELS := $(foreach sram,fakeram_256x128 fakeram_256x64 fakeram7_256x32,tb/models/$(sram).v)
+SCAN_SIM_BLOCKS := $(if $(filter top,$(LEVEL)),--module build/tile/6_final.v --model $(SRAM_MODELS))
 $(BUILD)/6_scan_shift.txt: $(BUILD)/6_final.v scripts/scan_shift_sim.py $(PLACE_LIBS)
 	$(PYTHON) scripts/scan_shift_sim.py $< --top $(DESIGN) --work $(BUILD)/scan --liberty $(PLACE_LIBS) \
-		| tee $@.tmp
+		$(SCAN_SIM_BLOCKS) | tee $@.tmp
 	mv $@.tmp $@
 
 floorplan: $(BUILD)/2_1_floorplan.odb
@@ -271,49 +282,50 @@ final: $(BUILD)/6_report.txt
 gds: $(BUILD)/6_final.gds
 scan-sim: $(BUILD)/6_scan_shift.txt
 
-# Tile abstract for the top, one session a corner: from the routed tile once it exists, else
-# from the placed tile
+# Views of a level for the level above and for hand-off, one session a corner
+# They come from the routed database once it exists, else from the placed one. The tile's feed
+# the top's floorplan.
 ABSTRACT_CORNERS := SS TT FF
-# The routed tile is hashed as it stands and never rebuilt from here, so that a top's make
+OWN_VIEWS := $(BUILD)/abstract
+# The routed database is hashed as it stands and never rebuilt from here, so that a top's make
 # does not start the tile's routing. make final rebuilds it.
 ABSTRACT_SOURCE := $(if $(wildcard $(BUILD)/6_final.odb),6_final,3_3_place)
 ABSTRACT_INPUT := $(if $(filter 3_3_place,$(ABSTRACT_SOURCE)),$(BUILD)/3_3_place.odb)
 
-ifeq ($(LEVEL),tile)
-$(HASH)/abstract.sha: FORCE $(ABSTRACT_INPUT) flow/abstract.tcl flow/common.tcl constraints/fmb_tile_func.sdc
+$(HASH)/abstract.sha: FORCE $(ABSTRACT_INPUT) flow/abstract.tcl flow/common.tcl $(FUNC_SDC) $(MACRO_LEFS) $(MACRO_LIBS)
 	$(call hash_recipe,$(if $(ABSTRACT_INPUT),,$(BUILD)/6_final.odb),$(SETTINGS) $(ABSTRACT_CORNERS) $(ABSTRACT_SOURCE))
-$(ABSTRACT)/fmb_tile.lef: $(HASH)/abstract.sha $(PLACE_LIBS) $(FAST_LIBS) $(TYPICAL_LIBS)
-	@mkdir -p $(ABSTRACT) $(LOGS)
+$(OWN_VIEWS)/$(DESIGN).lef: $(HASH)/abstract.sha $(PLACE_LIBS) $(FAST_LIBS) $(TYPICAL_LIBS)
+	@mkdir -p $(OWN_VIEWS) $(LOGS)
 	@set -o pipefail; start=$$(date +%s); for corner in $(ABSTRACT_CORNERS); do \
 		CORNER=$$corner STAGE=abstract ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) \
 		$(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) flow/abstract.tcl 2>&1 \
 			| tee $(LOGS)/abstract_$$corner.log || exit 1; \
 	done; \
 	echo "abstract $$(( $$(date +%s) - start )) s" >> $(LOGS)/runtime.txt
-abstract: $(ABSTRACT)/fmb_tile.lef
+abstract: $(OWN_VIEWS)/$(DESIGN).lef
 
-# Hand-off views of the routed tile
-# The abstract is made again once the routed database exists, so make is called anew.
-VIEWS := $(BUILD)/views
-views: $(BUILD)/6_final.gds $(BUILD)/6_final.v
-	$(MAKE) LEVEL=$(LEVEL) THREADS=$(THREADS) abstract
-	@grep -qx 6_final $(ABSTRACT)/source.txt || { echo "the abstract is not from the routed tile"; exit 1; }
-	@mkdir -p $(VIEWS)
-	cp $(BUILD)/6_final.gds $(VIEWS)/$(DESIGN).gds
-	cp $(BUILD)/6_final.v $(VIEWS)/$(DESIGN).v
-	cp $(ABSTRACT)/fmb_tile.lef $(VIEWS)/$(DESIGN).lef
-	cp $(foreach corner,$(ABSTRACT_CORNERS),$(ABSTRACT)/fmb_tile_$(corner).lib $(ABSTRACT)/fmb_tile_$(corner).spef) $(VIEWS)/
-	cp $(FUNC_SDC) $(SHIFT_SDC) $(VIEWS)/
-	@ls -l $(VIEWS)
-else
+ifeq ($(LEVEL),top)
 # The top's floorplan reads the tile's views, which the tile's own make keeps up to date.
 # The top's build folder, hooks and RTL must not reach it, from the command line or the environment.
 $(ABSTRACT)/fmb_tile.lef: FORCE
 	env -u RTL_FILES -u HOOK_DIR -u BUILD_DIR $(MAKE) LEVEL=tile BUILD=build/tile HOOK_DIR=flow/tile \
 		RTL_FILES="$(TILE_RTL)" THREADS=$(THREADS) abstract
 $(ABSTRACT)/fmb_tile_%.lib: $(ABSTRACT)/fmb_tile.lef ;
-abstract: $(ABSTRACT)/fmb_tile.lef
 endif
+
+# Hand-off views of the routed level: GDS, LEF, Liberty and SPEF of each corner, netlist, SDCs
+# The views are made again once the routed database exists, so make is called anew.
+VIEWS := $(BUILD)/views
+views: $(BUILD)/6_final.gds $(BUILD)/6_final.v
+	$(MAKE) LEVEL=$(LEVEL) THREADS=$(THREADS) abstract
+	@grep -qx 6_final $(OWN_VIEWS)/source.txt || { echo "the views are not from the routed database"; exit 1; }
+	@mkdir -p $(VIEWS)
+	cp $(BUILD)/6_final.gds $(VIEWS)/$(DESIGN).gds
+	cp $(BUILD)/6_final.v $(VIEWS)/$(DESIGN).v
+	cp $(OWN_VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).lef
+	cp $(foreach corner,$(ABSTRACT_CORNERS),$(OWN_VIEWS)/$(DESIGN)_$(corner).lib $(OWN_VIEWS)/$(DESIGN)_$(corner).spef) $(VIEWS)/
+	cp $(FUNC_SDC) $(SHIFT_SDC) $(VIEWS)/
+	@ls -l $(VIEWS)
 
 # Reference model cases
 model:
@@ -323,7 +335,7 @@ model:
 # The tile goes through global placement and is held to its floorplan and scan targets, and
 # signoff judges the sources of the top and the constraints of both levels before routing.
 SIGNOFF ?= signoff
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 # A level's make of its own: the exported settings of this level must not reach it
 LEVEL_MAKE = env -u RTL_FILES -u BUILD_DIR -u HOOK_DIR $(MAKE)
@@ -334,6 +346,21 @@ ci:
 	$(SIGNOFF) run signoff/fmb_tile.toml --early build/tile/3_1_gpl.odb
 	$(LEVEL_MAKE) LEVEL=top THREADS=$(THREADS) synth
 	$(SIGNOFF) run signoff/fmb_top.toml --early build/top/1_synth.v
+
+# Sign-off of both levels from the sources
+# Each level goes to GDS and its views, the sign-off command judges it in a folder of its own,
+# and the project's own checks follow. Every step runs, and the target fails if any failed.
+signoff:
+	@status=0; \
+	$(LEVEL_MAKE) LEVEL=tile THREADS=$(THREADS) final views || exit 1; \
+	$(SIGNOFF) run signoff/fmb_tile.toml --out build/signoff/fmb_tile -j $(THREADS) || status=1; \
+	$(LEVEL_MAKE) LEVEL=top THREADS=$(THREADS) final views || exit 1; \
+	$(SIGNOFF) run signoff/fmb_top.toml --out build/signoff/fmb_top -j $(THREADS) || status=1; \
+	THREADS=$(THREADS) scripts/run_checks.sh || status=1; \
+	exit $$status
+
+checks:
+	THREADS=$(THREADS) scripts/run_checks.sh
 
 clean:
 	rm -rf $(BUILD)

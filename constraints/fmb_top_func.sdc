@@ -43,11 +43,10 @@ set_input_delay {*}$outside -min 0 $west_inputs
 set_output_delay {*}$outside -max 355 $west_outputs
 set_output_delay {*}$outside -min 0 $west_outputs
 
-# The scan ports carry chain data only while shifting. In this mode scan_en is held low, so every
-# scan flop takes its functional input and nothing reads scan_out. The tiles' chains run straight
-# between these pins and a flop inside each tile, up to 530 um away, so their setup is left to the
-# shift SDC. Their hold checks stay.
-# Scan chain inputs
+# scan_in feeds only scan inputs (SI), and with scan_en held low every scan flop takes its
+# functional input, so no register depends on scan_in in this mode. The kit's scan flop keeps an
+# unconditional setup check on SI, which would time the wire from a west pin to a tile's first
+# scan flop (up to 530 um) at 889 ps. Its setup is left to the shift SDC and its hold stays.
+# scripts/check_scan_ports.tcl proves the structure on each level's layout. scan_out needs no
+# exception, because every scan output is gated by scan_en and is a constant here.
 set_false_path -setup -from [get_ports {scan_in[*]}]
-# Scan chain outputs
-set_false_path -setup -to [get_ports {scan_out[*]}]

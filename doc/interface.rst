@@ -50,10 +50,10 @@ out_data       out        128    south   output beat
 
 Scan chain ``2t`` and ``2t + 1`` belong to tile ``t`` (t = 0 to 7), and chains
 16 and 17 to the top's own registers. In the RTL, ``scan_out`` of the top's own
-chains is tied low. The chains are stitched after synthesis. ``scan_in`` is
-read, and ``scan_out`` is meaningful, only while ``scan_en`` is high. With
-``scan_en`` low every scan flop takes its functional input, and nothing
-outside may sample ``scan_out``.
+chains is tied low. The chains are stitched after synthesis, and every
+``scan_out`` is then the end of its chain ANDed with ``scan_en``. ``scan_in`` is
+read only while ``scan_en`` is high. With ``scan_en`` low every scan flop takes
+its functional input and every ``scan_out`` is low.
 
 Pin order
 ~~~~~~~~~

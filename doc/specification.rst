@@ -457,9 +457,10 @@ shift    10 ns       ``scan_en`` high, chains shift one bit a cycle
 Every flop is a scan flop. Each tile has two chains and the top two more,
 which the top brings out to the west edge, 18 chains in all. A chain holds at
 most about 2,000 flops. The placed tile of tile-place-03 has 2,565 flops in
-chains of 1,283 and 1,282. The top's own 2,918 flops (first synthesis) will
-give two chains of about 1,460, which have not been stitched on a placed top
-yet. Clock gates sit behind one wrapper with the test enable on ``scan_en``.
+chains of 1,283 and 1,282. The top's own 2,815 flops form two chains of
+about 1,410. At the west pins each ``scan_out`` passes an AND gate with
+``scan_en``, so in functional operation the ports are constant and the long
+wires from the tiles' last scan flops carry no functional path. Clock gates sit behind one wrapper with the test enable on ``scan_en``.
 They gate the accumulators, shadows, projection sums and broadcast registers
 by their enables.
 

@@ -1,6 +1,6 @@
-# Tile views for the top: Liberty at one corner a session, LEF once
-# They come from the routed tile with its extracted parasitics once it exists, else from the
-# placed tile. The SDC is read without its driving cells (::abstract_views), because
+# Views of a level: Liberty at one corner a session, LEF once
+# They come from the routed database with its extracted parasitics once it exists, else from
+# the placed one. The SDC is read without its driving cells (::abstract_views), because
 # write_timing_model would count the clock port's driver into every arc.
 source flow/common.tcl
 set source $::env(ABSTRACT_SOURCE)
@@ -14,26 +14,26 @@ if {$source eq "6_final"} {
     read_constraints $::env(FUNC_SDC)
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-    write_spef $views/fmb_tile_$::corner.spef
-    read_spef $views/fmb_tile_$::corner.spef
+    write_spef $views/${::design}_$::corner.spef
+    read_spef $views/${::design}_$::corner.spef
 } else {
     read_constraints $::env(FUNC_SDC)
     estimate_parasitics -placement
-    file delete $views/fmb_tile_$::corner.spef
+    file delete $views/${::design}_$::corner.spef
 }
 set handle [open $views/source.txt w]
 puts $handle $source
 close $handle
-write_timing_model -library_name fmb_tile_$::corner -cell_name fmb_tile $views/fmb_tile_$::corner.lib
+write_timing_model -library_name ${::design}_$::corner -cell_name $::design $views/${::design}_$::corner.lib
 
-# The tile routes M1 to M6, so the LEF blocks every one of them over the whole tile, not
-# only the layers that a placed tile uses yet. The blockages live in this session alone.
+# The LEF blocks every routing layer of the level over its whole core, not only the layers
+# that a placed database uses yet. The blockages live in this session alone.
 if {$::corner eq "SS"} {
     set block [ord::get_db_block]
     set core [$block getCoreArea]
-    foreach layer {M1 M2 M3 M4 M5 M6} {
+    foreach layer [lrange {M1 M2 M3 M4 M5 M6 M7} 0 [string index $::max_route_layer 1]-1] {
         odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
             [$core xMin] [$core yMin] [$core xMax] [$core yMax]
     }
-    write_abstract_lef -bloat_occupied_layers $views/fmb_tile.lef
+    write_abstract_lef -bloat_occupied_layers $views/$::design.lef
 }

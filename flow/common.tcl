@@ -76,6 +76,13 @@ proc check_constraints {} {
 # fanout gets a buffer tree and the shift paths are timed.
 proc free_scan_enable {} {
     unset_case_analysis [get_ports scan_en]
+
+    # The top's scan outputs are chain ends gated by scan_en, which the functional SDC makes
+    # constant. With the enable free they would be timed at the clock period.
+    set gated [get_pins -quiet scan_out_gate_*/A]
+    if {[llength $gated]} {
+        set_false_path -setup -through $gated
+    }
 }
 
 # Supplies of every instance, repair's new cells too, by the rules the grid stage stored
@@ -92,6 +99,26 @@ proc connect_supplies {} {
     if {[llength $unconnected]} {
         error "[llength $unconnected] supply pins are unconnected: [lrange $unconnected 0 9]"
     }
+}
+
+# Utilization limit of repair
+# repair_timing counts every instance against the whole core, macros too, and at the top the tiles
+# and SRAMs alone fill about 79% of it. The limit is therefore 75% of the area that the macros leave
+# free, plus the macros. With no macros (the tile) that is 75%.
+proc repair_utilization {} {
+    set block [ord::get_db_block]
+    set macro_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            set macro_area [expr {$macro_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+        }
+    }
+    set core [$block getCoreArea]
+    set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+    set limit [expr {100.0 * ($macro_area + 0.75 * ($core_area - $macro_area)) / $core_area}]
+    puts [format "repair limit %.2f%% of the core, macros %.0f um2 of %.0f um2" $limit $macro_area $core_area]
+    return $limit
 }
 
 proc save {name} {

@@ -1,4 +1,4 @@
-# Clock tree of the tile, then setup and hold repair against its arrivals
+# Clock tree, then setup and hold repair against its arrivals
 source flow/common.tcl
 source flow/corners.tcl
 load_design_corners $::build_dir/3_3_place.odb {SS FF}
@@ -14,15 +14,20 @@ set_wire_rc -clock -layer M5
 
 # Tree of LVT buffers
 # The clock gates stay where placement put them. The builder clusters the flops behind each
-# gate and balances the gated branches against the free ones.
+# gate and balances the gated branches against the free ones. At the top it reaches each tile's
+# clock pin early by the tile's insertion delay, which the tile's Liberty gives, and the SRAMs
+# are left off the tree while it is built.
+set memory_clocks [detach_memory_clocks]
 clock_tree_synthesis \
     -root_buf BUFx12_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
     -sink_clustering_enable \
     -repair_clock_nets
+attach_memory_clocks $memory_clocks
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew
+report_block_clocks
 puts "clock tree: mean arrival [format %.1f [mean_clock_arrival clk SS]] ps at SS, [format %.1f [mean_clock_arrival clk FF]] ps at FF"
 
 # Port budgets now count from the registers' mean arrival, so the SDC is read again.
@@ -36,10 +41,11 @@ relax_scan_enable
 # inside a tile 4 to 6 ps worse than the tile alone.
 report_worst_slack -max
 report_worst_slack -min
+set max_utilization [repair_utilization]
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 75
-repair_timing -hold -hold_margin 10 -max_utilization 75
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 75
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization $max_utilization
+repair_timing -hold -hold_margin 10 -max_utilization $max_utilization
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization $max_utilization
 
 detailed_placement
 optimize_mirroring

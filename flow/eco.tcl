@@ -28,8 +28,9 @@ if {$setup < 0.0 || $hold < $hold_floor} {
             lappend routed $inst
         }
     }
-    repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 75
-    repair_timing -hold -hold_margin 10 -max_utilization 75
+    set max_utilization [repair_utilization]
+    repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization $max_utilization
+    repair_timing -hold -hold_margin 10 -max_utilization $max_utilization
 
     # Only the new cells are legalised, so that the routed ones keep their places.
     foreach inst $routed {

@@ -1,10 +1,17 @@
 # GDS of a routed block: its DEF with the cells' layouts, in the platform's layer map
 # klayout -b -r flow/gds.py -rd lyt=PLATFORM.lyt -rd lefs="..." -rd cells="..." \
-#     -rd in_def=FILE -rd top=NAME -rd out=FILE
+#     -rd in_def=FILE -rd top=NAME -rd out=FILE [-rd empty="PATTERN ..."]
+import fnmatch
 import os
 import sys
 
 import pya
+
+# Macros that the kit ships with a LEF alone, such as its SRAMs, stay empty cells.
+try:
+    empty
+except NameError:
+    empty = ""
 
 # The platform's .lyt names its LEF relative to the DEF's folder, so a DEF streamed from
 # elsewhere loses its vias with no more than a warning. The LEF are given here by full path.
@@ -32,7 +39,7 @@ result.dbu = layout.dbu
 result.create_cell(top).copy_tree(block)
 errors = 0
 for cell in result.each_cell():
-    if cell.is_empty():
+    if cell.is_empty() and not any(fnmatch.fnmatch(cell.name, pattern) for pattern in empty.split()):
         print(f"[ERROR] cell {cell.name} has no layout")
         errors += 1
     elif cell.name != top and cell.parent_cells() == 0:

@@ -11,6 +11,7 @@ hook place
 
 global_placement -timing_driven -routability_driven -density $::place_density
 stitch_scan_chains
+hook stitch
 connect_supplies
 
 # With the chains in, scan_in and scan_out must be constrained too.

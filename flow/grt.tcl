@@ -23,9 +23,10 @@ report_worst_slack -min
 # Repair on the routed estimate, then legalised and rerouted incrementally
 # The resizer reroutes the nets that it changes by itself, so the incremental session opens
 # only after it. Opened around it, the router's edge usage underflowed (GRT-0228).
+set max_utilization [repair_utilization]
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 75
-repair_timing -hold -hold_margin 10 -max_utilization 75
+repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization $max_utilization
+repair_timing -hold -hold_margin 10 -max_utilization $max_utilization
 global_route -start_incremental
 detailed_placement
 check_placement -verbose

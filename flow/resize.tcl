@@ -10,22 +10,7 @@ estimate_parasitics -placement
 # Port buffers
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 
-# Utilization limit
-# repair_timing counts every instance against the whole core, macros too, and at the top the tiles
-# and SRAMs alone fill about 79% of it. The limit is therefore 75% of the area that the macros leave
-# free, plus the macros. With no macros (the tile) that is 75%.
-set block [ord::get_db_block]
-set macro_area 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock]} {
-        set macro_area [expr {$macro_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-    }
-}
-set core [$block getCoreArea]
-set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
-set max_utilization [expr {100.0 * ($macro_area + 0.75 * ($core_area - $macro_area)) / $core_area}]
-puts [format "repair limit %.2f%% of the core, macros %.0f um2 of %.0f um2" $max_utilization $macro_area $core_area]
+set max_utilization [repair_utilization]
 
 report_worst_slack -max
 repair_design -slew_margin 10 -cap_margin 10

@@ -21,7 +21,7 @@ CASES = {
     ]),
     "shapes": dict(seed=2, fill=True, layers=[
         (1, 17, 8, 3, 127, "small", ["tie", "spread", "shift_zero", "tie", "hot"],
-         ["tie", "spread", "shift_zero", "hot", "tie", "spread"]),
+         ["tie", "spread", "shift_zero", "hot", "tie", "spread", "shift_max"]),
         (7, 40, 56, 2, 60, "full", ["spread", "tie", "hot", "spread", "shift_max"],
          ["spread", "tie", "hot", "spread"]),
         (56, 50, 64, 1, 127, "full", ["spread", "shift_large", "hot", "tie"],

@@ -1,4 +1,4 @@
-include = "signoff/fmb_top.limits.toml"
+include = ["signoff/fmb_top.limits.toml", "signoff/fmb_top_bumps.toml"]
 design = "design.json"
 patience = 4
 
