@@ -47,76 +47,11 @@ proc relax_scan_enable {} {
     set_false_path -setup -from [get_ports scan_en]
 }
 
-# SRAM clock pins off the clock net while the tree is built
-# The tree builder puts SRAMs and tiles on one macro tree, which clocks the SRAMs well ahead of
-# the registers that they talk to. They rejoin the register tree once it stands.
-proc detach_memory_clocks {} {
-    set detached {}
+# Clock arrival at each macro's clock pin, in ps, for every corner loaded
+proc report_macro_clocks {} {
+    sta::worst_slack_cmd max
     foreach inst [[ord::get_db_block] getInsts] {
-        if {![string match fakeram* [[$inst getMaster] getName]]} continue
-        set pin [$inst findITerm clk]
-        lappend detached $pin
-        $pin disconnect
-    }
-    return $detached
-}
-
-# A leaf net of the tree, reached from the clock port through buffers alone, so never behind a clock gate
-proc free_running_leaf {net} {
-    set flops 0
-    foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-            incr flops
-        }
-    }
-    if {$flops == 0} {
-        return 0
-    }
-    while {[llength [$net getBTerms]] == 0} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-            return 0
-        }
-        set net [[[$driver getInst] findITerm A] getNet]
-    }
-    return 1
-}
-
-# Each SRAM's clock pin joins the free-running leaf whose buffer is nearest to it.
-proc attach_memory_clocks {detached} {
-    if {[llength $detached] == 0} {
-        return
-    }
-    set leaves {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {[free_running_leaf $net]} {
-            lassign [[[$net getFirstOutput] getInst] getLocation] x y
-            lappend leaves [list $net $x $y]
-        }
-    }
-    if {[llength $leaves] == 0} {
-        error "no free-running leaf of the clock tree"
-    }
-    foreach pin $detached {
-        lassign [$pin getAvgXY] found x y
-        set best ""
-        foreach leaf $leaves {
-            lassign $leaf net leaf_x leaf_y
-            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-            if {$best eq "" || $distance < $best} {
-                set best $distance
-                set chosen $net
-            }
-        }
-        $pin connect $chosen
-        puts [format "%s/clk on %s, %.1f um from its buffer" [[$pin getInst] getName] [$chosen getName] [ord::dbu_to_microns $best]]
-    }
-}
-
-# Clock arrival at each hardened block's clock pin, in ps, for every corner loaded
-proc report_block_clocks {} {
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] getName] ne "fmb_tile"} continue
+        if {![[$inst getMaster] isBlock]} continue
         set pin [lindex [get_pins [$inst getName]/clk] 0]
         set times {}
         dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {

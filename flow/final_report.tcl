@@ -65,6 +65,14 @@ puts $handle [format "clock_latency_min_ps %.1f\nclock_latency_max_ps %.1f" \
 puts $handle [format "clock_skew_ps %.1f" [expr {[tcl::mathfunc::max {*}$latencies] - [tcl::mathfunc::min {*}$latencies]}]]
 puts $handle [format "port_registers %d\nport_register_offset_ps %.1f" [dict size $port_registers] $port_offset]
 puts $handle [format "clock_pin_slew_max_ps %.1f" $worst_slew]
+
+# Clock arrival at each macro's clock pin; a tile's registers follow by its own insertion delay
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pin [lindex [get_pins [$inst getName]/clk] 0]
+    set arrival [lindex [dict values [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk]] 0]
+    puts $handle [format "macro_clock_ps %s %.1f" [$inst getName] [expr {$arrival * 1e12}]]
+}
 close $handle
 
 report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 1 >> $report
