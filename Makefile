@@ -214,6 +214,8 @@ $(BUILD)/5_2_route.odb: $(HASH)/drt.sha
 $(HASH)/eco.sha: FORCE $(BUILD)/5_2_route.odb flow/eco.tcl flow/extract.tcl $(LATE)
 	$(call hash_recipe,,$(SETTINGS))
 $(BUILD)/5_3_eco.odb: export EXTRACT := 5_2_route
+# The tile keeps a hold floor of 10 ps for flat timing; the top's own paths need only to meet.
+$(BUILD)/5_3_eco.odb: export ECO_HOLD_PS := $(if $(filter top,$(LEVEL)),0,10)
 $(BUILD)/5_3_eco.odb: $(HASH)/eco.sha
 	$(call openroad_stage,extract)
 	$(call openroad_stage,eco)
@@ -260,8 +262,8 @@ $(BUILD)/6_report.txt: $(BUILD)/6_final.spef $(BUILD)/6_final.gds flow/final_rep
 # Scan shift through every chain of the routed netlist, at the top with the tile's netlist and
 # the SRAMs' models
 SRAM_MODELS := $(foreach sram,fakeram_256x128 fakeram_256x64 fakeram7_256x32,tb/models/$(sram).v)
-SCAN_SIM_BLOCKS := $(if $(filter top,$(LEVEL)),--module build/tile/6_final.v --model $(SRAM_MODELS))
-$(BUILD)/6_scan_shift.txt: $(BUILD)/6_final.v scripts/scan_shift_sim.py $(PLACE_LIBS)
+SCAN_SIM_BLOCKS := $(if $(filter top,$(LEVEL)),--module build/tile/6_final.v $(foreach model,$(SRAM_MODELS),--model $(model)))
+$(BUILD)/6_scan_shift.txt: $(BUILD)/6_final.v scripts/scan_shift_sim.py $(PLACE_LIBS) $(if $(filter top,$(LEVEL)),build/tile/6_final.v)
 	$(PYTHON) scripts/scan_shift_sim.py $< --top $(DESIGN) --work $(BUILD)/scan --liberty $(PLACE_LIBS) \
 		$(SCAN_SIM_BLOCKS) | tee $@.tmp
 	mv $@.tmp $@

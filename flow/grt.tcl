@@ -26,7 +26,11 @@ report_worst_slack -min
 set max_utilization [repair_utilization]
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization $max_utilization
-repair_timing -hold -hold_margin 10 -max_utilization $max_utilization
+# On global-route parasitics every hold buffer reroutes its nets, and at the top 341 endpoints
+# within a 10 ps margin had not been repaired after 20 minutes. The top repairs only what fails
+# here and keeps its margin from the tree stage.
+set hold_margin [expr {$::level eq "top" ? 0 : 10}]
+repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 global_route -start_incremental
 detailed_placement
 check_placement -verbose
