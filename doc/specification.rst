@@ -407,11 +407,16 @@ Clocking
 
 There is one clock domain, ``clk``, at 889 ps in mode ``func``. Setup is met at
 SS (0.63 V, 100 C) with 5% OCV and 27 ps of uncertainty, and hold at FF with
-8 ps. The clock enters on the west edge at the south band's height and runs up
-the spine. The SRAM clock pins hang on the register tree. Each tile has its
-own tree of LVT buffers, and the top reaches each tile's clock pin earlier by
-the tile's insertion delay, so the tile's registers and the broadcast
-registers are clocked at the same time.
+8 ps. The clock enters on the west edge at the south band's height. Each tile
+has its own tree of LVT buffers, and the top's tree reaches each tile's clock
+pin earlier by the tile's insertion delay (195 ps rise at SS, from the tile's
+Liberty), so the tile's registers and the broadcast registers are clocked at
+about the same time. The tree builder puts the tiles, the clock gates and the
+SRAMs on one tree and the free registers on another, and delays the root of the
+second by about 250 ps to match. The SRAMs stay on the first tree. Hung on the
+register tree after it was built, the four northern SRAMs were 140 to 270 um
+from the nearest free register and were clocked up to 375 ps late
+(runs/top-cts-01.rst).
 
 Every tile input and output is registered at the tile's edge. On a tile port
 path the top has 60% of the period (533 ps) and the tile 40% (356 ps). The

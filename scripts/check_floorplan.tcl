@@ -109,6 +109,9 @@ proc chain_steps {net} {
       lappend steps flop $inst [[$inst findITerm QN] getNet]
     } elseif {[$master getName] eq "fmb_tile" && [regexp {^scan_in\[(\d+)\]$} $pin -> bit]} {
       lappend steps tile $inst [[$inst findITerm "scan_out\[$bit\]"] getNet]
+    } elseif {[string match scan_out_gate_* [$inst getName]] && $pin eq "A"} {
+      # the top's scan_out gate, whose other input is scan_en
+      lappend steps buffer $inst [[$inst findITerm Y] getNet]
     } elseif {![$master isBlock] && ![$master isSequential]} {
       set inputs 0
       set output ""
