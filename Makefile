@@ -211,11 +211,15 @@ $(BUILD)/5_2_route.odb: $(HASH)/drt.sha
 	$(call openroad_stage,drt)
 
 # Timing ECO on the extracted routed tile, rerouted incrementally
-$(HASH)/eco.sha: FORCE $(BUILD)/5_2_route.odb flow/eco.tcl flow/extract.tcl $(LATE)
-	$(call hash_recipe,,$(SETTINGS))
-$(BUILD)/5_3_eco.odb: export EXTRACT := 5_2_route
 # The tile keeps a hold floor of 10 ps for flat timing; the top's own paths need only to meet.
-$(BUILD)/5_3_eco.odb: export ECO_HOLD_PS := $(if $(filter top,$(LEVEL)),0,10)
+# Other floors can be given on make's command line, to see a level through before its ECO.
+ECO_HOLD_PS ?= $(if $(filter top,$(LEVEL)),0,10)
+ECO_SETUP_PS ?= 0
+$(HASH)/eco.sha: FORCE $(BUILD)/5_2_route.odb flow/eco.tcl flow/extract.tcl $(LATE)
+	$(call hash_recipe,,$(SETTINGS) $(ECO_HOLD_PS) $(ECO_SETUP_PS))
+$(BUILD)/5_3_eco.odb: export EXTRACT := 5_2_route
+$(BUILD)/5_3_eco.odb: export ECO_HOLD_PS := $(ECO_HOLD_PS)
+$(BUILD)/5_3_eco.odb: export ECO_SETUP_PS := $(ECO_SETUP_PS)
 $(BUILD)/5_3_eco.odb: $(HASH)/eco.sha
 	$(call openroad_stage,extract)
 	$(call openroad_stage,eco)

@@ -20,8 +20,10 @@ puts "extracted: setup WNS at SS $setup ps, hold WNS at FF $hold ps"
 
 # The tile keeps 10 ps of hold at FF, because the top's flat timing reads hold inside a tile
 # 4 to 6 ps worse than the tile alone. ECO_HOLD_PS sets another floor.
+# ECO_SETUP_PS sets the setup floor, 0 unless given.
 set hold_floor [expr {[info exists ::env(ECO_HOLD_PS)] ? $::env(ECO_HOLD_PS) : 10.0}]
-if {$setup < 0.0 || $hold < $hold_floor} {
+set setup_floor [expr {[info exists ::env(ECO_SETUP_PS)] ? $::env(ECO_SETUP_PS) : 0.0}]
+if {$setup < $setup_floor || $hold < $hold_floor} {
     set routed {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -61,6 +63,6 @@ if {$setup < 0.0 || $hold < $hold_floor} {
         error "some nets are not routed after the ECO"
     }
 } else {
-    puts "eco: setup met and hold at or above $hold_floor ps, nothing to change"
+    puts "eco: setup at or above $setup_floor ps and hold at or above $hold_floor ps, nothing to change"
 }
 save 5_3_eco.odb
