@@ -238,13 +238,13 @@ $(BUILD)/6_final.spef: $(BUILD)/6_final.odb flow/extract.tcl
 # GDS by KLayout from the DEF, with the cells' layouts and the platform's layer map
 # At the top the tile's own GDS goes in, and the SRAMs, which the kit ships as LEF alone, stay empty.
 GDS_LEFS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
-GDS_CELLS := $(foreach vt,$(VT_PLACE),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
-	$(if $(filter top,$(LEVEL)),build/tile/6_final.gds)
+GDS_CELLS := $(foreach vt,$(VT_PLACE),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_BLOCKS := $(if $(filter top,$(LEVEL)),build/tile/6_final.gds)
 GDS_EMPTY := $(if $(filter top,$(LEVEL)),fakeram*)
-$(BUILD)/6_final.gds: $(BUILD)/6_final.def flow/gds.py
+$(BUILD)/6_final.gds: $(BUILD)/6_final.def flow/gds.py $(GDS_BLOCKS)
 	@mkdir -p $(LOGS)
 	klayout -b -r flow/gds.py -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(GDS_LEFS)" \
-		-rd cells="$(GDS_CELLS)" -rd empty="$(GDS_EMPTY)" -rd in_def=$< -rd top=$(DESIGN) \
+		-rd cells="$(GDS_CELLS)" -rd blocks="$(GDS_BLOCKS)" -rd empty="$(GDS_EMPTY)" -rd in_def=$< -rd top=$(DESIGN) \
 		-rd out=$(BUILD)/6_final_partial.gds 2>&1 | tee $(LOGS)/gds.log
 	mv $(BUILD)/6_final_partial.gds $@
 

@@ -12,3 +12,6 @@ tile-route-01,fmb_tile,EXP_PES 13,6_final,31.5,0.0,6.5,0,0,3665.3,64.1,0.74
 tile-signoff-01,fmb_tile,EXP_PES 13,signoff,31.5,0.0,6.5,0,0,3665.3,64.7,0.74
 tile-eco-01,fmb_tile,EXP_PES 13,6_final,39.5,0.0,9.2,0,0,3669.5,64.2,0.74
 tile-eco-01,fmb_tile,EXP_PES 13,signoff,39.5,0.0,9.2,0,0,3669.5,64.8,0.74
+top-place-05,fmb_top,EXP_PES 13,3_3_place,21.3,0.0,-0.7,0,,3222.6,55.9,0.54
+top-cts-01,fmb_top,EXP_PES 13,4_1_cts,3.5,0.0,7.1,,,,,
+top-route-01,fmb_top,EXP_PES 13,5_1_grt,-22.7,,-13.8,0,,,,

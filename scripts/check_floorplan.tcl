@@ -170,7 +170,7 @@ proc trace_chain {block index} {
     set steps [chain_steps $net]
     foreach kind {flop tile buffer} {
       foreach {found inst next} $steps {
-        if {$found eq $kind && ($kind ne "buffer" || [leads_on $next $port_out 8])} {
+        if {$found eq $kind && ($kind ne "buffer" || [leads_on $next $port_out 32])} {
           set chosen [list $kind $inst $next]
           break
         }

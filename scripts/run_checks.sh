@@ -7,6 +7,7 @@ out=${CHECKS_DIR:-build/checks}
 rm -rf "$out"
 mkdir -p "$out"
 openroad_script=(openroad -exit -no_init -no_splash -threads 1)
+liberty=${PLACE_LIBS:?the Liberty list comes from make checks}
 
 # Each check leaves its log and exit code; the summary reads them in order at the end.
 keys=()
@@ -45,9 +46,9 @@ for level in tile top; do
     check scan_ports_$level env SCAN_DB=build/$level/6_final.odb "${openroad_script[@]}" scripts/check_scan_ports.tcl
 done
 check_beside scan_shift_tile python3 scripts/scan_shift_sim.py build/tile/6_final.v --top fmb_tile \
-    --work $out/scan_tile --liberty $PLACE_LIBS
+    --work $out/scan_tile --liberty $liberty
 check_beside scan_shift_top python3 scripts/scan_shift_sim.py build/top/6_final.v --top fmb_top \
-    --work $out/scan_top --liberty $PLACE_LIBS --module build/tile/6_final.v \
+    --work $out/scan_top --liberty $liberty --module build/tile/6_final.v \
     --model tb/models/fakeram_256x128.v --model tb/models/fakeram_256x64.v --model tb/models/fakeram7_256x32.v
 
 # Four-state reset simulation and flat timing of the final netlists

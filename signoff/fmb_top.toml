@@ -59,5 +59,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis"
 
+# scan_in reaches only the scan flops' SI pins, which no flop takes while scan_en is low
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+modes = ["func"]
+reason = "scan_in feeds only SI pins, and with scan_en held low no scan flop takes its SI (scripts/check_scan_ports.tcl proves the structure on each level); the shift mode times it"
+
 [power]
 mode = "func"
