@@ -15,3 +15,5 @@ tile-eco-01,fmb_tile,EXP_PES 13,signoff,39.5,0.0,9.2,0,0,3669.5,64.8,0.74
 top-place-05,fmb_top,EXP_PES 13,3_3_place,21.3,0.0,-0.7,0,,3222.6,55.9,0.54
 top-cts-01,fmb_top,EXP_PES 13,4_1_cts,3.5,0.0,7.1,,,,,
 top-route-01,fmb_top,EXP_PES 13,5_1_grt,-22.7,,-13.8,0,,,,
+top-route-01,fmb_top,EXP_PES 13,6_final,-12.6,-123.2,-8.2,0,0,3697.6,84.0,2.48
+top-signoff-01,fmb_top,EXP_PES 13,signoff,-12.6,-123.2,-8.2,0,6644,3697.6,84.0,2.48

@@ -12,49 +12,59 @@ activation rows, packets of configuration, scales and weights, and output
 beats. The plan is in `doc/specification.rst` and every port is specified in
 `doc/interface.rst`.
 
-<img src="runs/fmb_top_placed.png" width="260" alt="placed top: eight tiles beside the SRAM spine">
+<img src="runs/fmb_top_routed.png" width="260" alt="routed top: eight tiles beside the SRAM spine">
 
 ## Status
 
 The design is **not signed off** as a whole. The tile gives `SIGNOFF PASS` on
-its own (runs/tile-signoff-01.rst); the top is placed at 889 ps and not
-routed yet. Figures below come from
-commit 6900d2e, and the tile's routed and sign-off rows from commit 4cf4a57.
+its own. The top is routed to GDS at 889 ps and its first whole sign-off run
+is `SIGNOFF FAIL`, with every failing item listed in `signoff/pending`: setup
+misses by 12.6 ps at SS and hold by 8.2 ps at FF, because the top's ECO
+stage, which repairs both and routes the top again, has not been run yet.
+Figures below come from commit 1bc257a unless a row names another, and the
+tile's routed rows from commit 4cf4a57 (its sign-off was run again at
+commit e5c1e5f with the same figures).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, sustained workload | at least 95% of peak MACs | 97.18% (93,379 cycles) | bench `+test=workload`, `signoff run signoff/fmb_top.toml --only lock,design,bench,mutants` |
-| Bench, bit-exact against the model | every run | 9 of 9 runs pass | same |
-| Mutants | 26 of 30, 14 of 20 in control | pass, no survivor | same |
+| Throughput, sustained workload | at least 95% of peak MACs | 97.18% (93,379 cycles) | bench `+test=workload`, `signoff run signoff/fmb_top.toml` |
+| Bench, bit-exact against the model | every run | 9 of 9 runs pass, on RTL and on both levels' netlists (gatesim) | same |
+| Mutants, coverage | 85% of 30, 70% of 20 in control; 90% of lines and branches | pass; top 100% of lines, 99.65% of branches | same |
 | Tile size | 26,000 cells planned | 26,538 at synthesis, EXP_PES 13 | runs/tile-place-03.rst |
-| Tile setup at SS, placed | WNS no worse than -45 ps | +15.3 ps | runs/tile-place-03.rst |
 | Tile setup at SS / hold at FF, routed | met | +39.5 ps / +9.2 ps after the hold ECO, both modes | runs/tile-signoff-01.rst |
-| Tile detailed route | no violation | 0 | runs/tile-route-01.rst |
+| Tile detailed route, DRC, LVS | no violation | 0, clean, clean | runs/tile-signoff-01.rst |
 | Tile SLVT share | at most 32% | 0.74% routed | runs/tile-route-01.rst |
 | Tile utilization | 58% at start | 57.9% start, 64.1% routed | runs/tile-route-01.rst |
 | Tile clock | skew, insertion | 24.0 ps skew, 190.7 ps mean insertion at SS | runs/tile-route-01.rst |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, recorded in runs/signoff.csv (coverage 100% of lines, 96.9% of branches; DRC and LVS clean) | runs/tile-signoff-01.rst |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, recorded in runs/signoff.csv | runs/tile-signoff-01.rst |
 | Top size | 15,000 cells planned | 21,622 at synthesis | runs/top-place-04.rst |
-| Top setup at SS, placed | WNS no worse than -45 ps | +28.1 ps | runs/top-place-04.rst |
-| Top global route, placed | no overflow | no overflow, M3 43%, M5 47%, M7 33% | runs/top-place-04.rst |
-| Top own region | 54% at start | 54.3% start, 55.9% placed | runs/top-place-04.rst |
-| Top SLVT share | at most 32% | 0.31% | runs/top-place-04.rst |
-| Top routed, sign-off | SIGNOFF PASS | not run | |
-| Static IR drop | 3% per rail (1% tile, 2% top) | tile 0.30% at 8.7 mW (workload activity); top 1.99%, an estimate with guessed powers | tile: `signoff run signoff/fmb_tile.toml`; top: runs/top-floorplan-01.rst |
-| Flat timing across the levels | met | placed netlists with estimated parasitics: func SS -125.2 ps at scan_out, func FF -4.0 ps, shift FF -2.0 ps (before the scan exceptions and hold repair) | `scripts/flat_timing.sh` |
+| Top setup at SS, placed | WNS no worse than -45 ps | +21.3 ps | runs/top-place-05.rst |
+| Top setup at SS / hold at FF, routed | met | -12.6 ps (23 endpoints) / -8.2 ps (11 endpoints), before the ECO | runs/top-route-01.rst, runs/top-signoff-01.rst |
+| Top slew | at most 320 ps on nets, 60 ps at clock pins | 330.4 ps on 7 nets; 61.8 ps at one clock pin at TT | runs/top-signoff-01.rst |
+| Top detailed route | no violation | 0 | runs/top-route-01.rst |
+| Top global route | no overflow | no overflow, M3 41%, M5 46%, M7 34% | runs/top-route-01.rst |
+| Top own region | 54% at start | 54.3% start, 55.9% placed | runs/top-place-05.rst |
+| Top SLVT share | at most 32% | 2.48% routed | runs/top-route-01.rst |
+| Top clock | tile pins early by the tile's insertion | registers' mean 582.2 ps at SS, 155.8 ps spread; tiles' pins 325 to 442 ps, SRAMs 527 to 650 ps | runs/top-cts-01.rst, runs/top-route-01.rst |
+| Static IR drop | 3% per rail (1% tile, 2% top) | tile 0.30%; top 0.67% VDD, 0.70% VSS, workload activity and the SRAMs' estimated power | `signoff run` of each level |
+| Top DRC and LVS | clean | LVS clean on the corrected GDS; DRC of the first GDS 6,644 markers on M4 from a merged via, DRC of the corrected GDS running | runs/top-signoff-01.rst |
+| Top power | | 137.1 mW at TT on the workload, of which tiles and SRAMs 124.0 mW (SRAMs estimated) | runs/top-signoff-01.rst |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, items in `signoff/pending`, figures recorded in runs/signoff.csv | runs/top-signoff-01.rst |
+| Flat timing across the levels | met | func SS -13.5 ps, func FF -8.0 ps; shift met | `scripts/flat_timing.sh`, runs/top-signoff-01.rst |
+| Scan shift, scan ports, four-state reset | pass | pass at both levels (top: 18 chains, 23,335 flops) | `make checks`, runs/top-signoff-01.rst |
 
 Closed: the interface and specification, the reference model and cases, the
-full-size RTL of both levels, the testbench with its mutants, the constraints
-of both modes, the flow through placement at both levels, and the tile's back
-end to GDS with its sign-off. Open: the top's clock tree, routing and GDS, its full sign-off
-run, the flat timing and four-state checks on the final netlists, the top's
-IR drop with the workload's power, and coverage in CI. The top's functional
-SDC leaves the setup of the scan ports to the shift mode; that exception rests
-on the scan flop's function with `scan_en` held low and on the interface rule
-that `scan_out` is not sampled then, and has no formal proof or bench
-assertion yet. `flow/synth.abc` carries `{D}` placeholders that ABC does not
-fill when the script comes from a file, so the mapping is for minimum delay
-(removing them gave the same netlist).
+full-size RTL of both levels, the testbench with its mutants and coverage
+(in CI), the constraints of both modes, the flow to GDS and hand-off views at
+both levels, the tile's sign-off, and the project's own checks in `make
+signoff`. Open: the top's ECO (setup, hold and slew at the top), its DRC and
+LVS on the corrected GDS, and the items in `signoff/pending`. The top's
+functional SDC keeps one exception, the setup of `scan_in`, whose structure
+`scripts/check_scan_ports.tcl` proves on each level. `flow/synth.abc` carries
+`{D}` placeholders that ABC does not fill when the script comes from a file,
+so the mapping is for minimum delay (removing them gave the same netlist).
+The RTL is not frozen yet: the readout lane's multiply path (818 ps of logic
+at the top) and the gated branches' skew call for a look first.
 
 ## What is needed
 
@@ -70,23 +80,34 @@ The test command, which CI runs, is
 
     make ci
 
-It runs `signoff run signoff/fmb_top.toml --only lock,design,bench,mutants`,
+It runs `signoff run signoff/fmb_top.toml --only lock,design,bench,mutants,coverage`,
 the flow through the tile's global placement with the flow's own checks, the
 floorplan check on the placed tile, `signoff run --early` on the placed tile
 and on the top's synthesized netlist.
 
-Other targets take `LEVEL=tile` or `LEVEL=top` and `THREADS=8`:
+The whole sign-off is
+
+    make signoff THREADS=8
+
+which takes each level to GDS and its views, runs `signoff run` on the tile and
+then on the top, each in its own folder under `build/signoff/`, and then the
+project's own checks (`scripts/run_checks.sh`, summary in
+`build/checks/summary.txt`). Other targets take `LEVEL=tile` or `LEVEL=top` and
+`THREADS=8`:
 
 | Target | Result |
 |---|---|
 | `make model` | regenerates `tests/cases/` from the reference model |
 | `make synth` | `build/LEVEL/1_synth.v` and its cell count |
 | `make place` | floorplan, pins, macros, power grid, scan swap, placement and the placed timing reports |
-| `make final` | clock tree, routing, ECO, fill and the final reports (tile) |
-| `make gds`, `make views` | GDS and the hand-off views (tile) |
+| `make final` | clock tree, routing, ECO, fill and the final reports |
+| `make gds`, `make views` | GDS, and the hand-off views: GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, SDCs |
 | `make scan-sim` | shifts a pattern through every chain of the routed netlist |
-| `make abstract` | the tile's LEF and Liberty (SS, TT, FF) for the top |
+| `make abstract` | the level's LEF and Liberty (SS, TT, FF), which the top reads for the tile |
+| `make checks` | the project's own checks on both routed levels |
 
+`make eco ECO_HOLD_PS=... ECO_SETUP_PS=...` sets the floors below which the ECO
+stage repairs and routes again (tile 10 ps of hold, top 0 ps, setup 0 ps).
 `build/` is a link to a folder outside the checkout. Every stage saves a
 database and reruns only when the content of its inputs changes.
 
@@ -100,7 +121,7 @@ database and reruns only when the content of its inputs changes.
 | `tests/cases/` | generated bench inputs and expected outputs |
 | `constraints/` | SDCs for modes `func` and `shift` at each level |
 | `flow/` | Yosys and OpenROAD scripts, one per stage; `flow/tile/` and `flow/top/` hold each level's floorplan, pins and grid |
-| `scripts/` | the project's own checks: floorplan, SLVT share, scan shift, flat timing, four-state reset |
-| `signoff/` | sign-off configurations and the specification's locked limits |
+| `scripts/` | the project's own checks: floorplan, SLVT share, scan ports, scan shift, flat timing, four-state reset, and `run_checks.sh`, which runs them all |
+| `signoff/` | sign-off configurations, the specification's locked limits, the top's bump feed points (generated by `flow/top/pdn.tcl`) and the pending list |
 | `doc/` | specification, interface, design review table |
 | `runs/` | the runs table and records of the runs that decided something |
