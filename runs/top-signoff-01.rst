@@ -86,5 +86,6 @@ tiles' included, which lie later than the top's.
 
 ``signoff run --only lvs,drc`` on the corrected GDS (build/signoff/top-fix-02)
 passed LVS (7 of 7 items: the GDS's metal and vias traced to the cells' pins,
-the tile traced to its pins). Its DRC is given in the README once it has
-ended. Not run here: the ECO.
+the tile traced to its pins) and DRC (3 of 3 items, 35 minutes), so the M4
+markers came from the merged via alone. Not run here: the ECO, and a whole
+run on the corrected GDS.

@@ -47,7 +47,7 @@ commit e5c1e5f with the same figures).
 | Top SLVT share | at most 32% | 2.48% routed | runs/top-route-01.rst |
 | Top clock | tile pins early by the tile's insertion | registers' mean 582.2 ps at SS, 155.8 ps spread; tiles' pins 325 to 442 ps, SRAMs 527 to 650 ps | runs/top-cts-01.rst, runs/top-route-01.rst |
 | Static IR drop | 3% per rail (1% tile, 2% top) | tile 0.30%; top 0.67% VDD, 0.70% VSS, workload activity and the SRAMs' estimated power | `signoff run` of each level |
-| Top DRC and LVS | clean | LVS clean on the corrected GDS; DRC of the first GDS 6,644 markers on M4 from a merged via, DRC of the corrected GDS running | runs/top-signoff-01.rst |
+| Top DRC and LVS | clean | clean on the corrected GDS (`signoff run --only lvs,drc`); the first GDS had 6,644 M4 markers from a via merged between the levels | runs/top-signoff-01.rst |
 | Top power | no target | 137.1 mW at TT on the workload, of which tiles and SRAMs 124.0 mW (SRAMs estimated) | runs/top-signoff-01.rst |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, items in `signoff/pending`, figures recorded in runs/signoff.csv | runs/top-signoff-01.rst |
 | Flat timing across the levels | met | func SS -13.5 ps, func FF -8.0 ps; shift met | `scripts/flat_timing.sh`, runs/top-signoff-01.rst |
@@ -57,8 +57,8 @@ Closed: the interface and specification, the reference model and cases, the
 full-size RTL of both levels, the testbench with its mutants and coverage
 (in CI), the constraints of both modes, the flow to GDS and hand-off views at
 both levels, the tile's sign-off, and the project's own checks in `make
-signoff`. Open: the top's ECO (setup, hold and slew at the top), its DRC on
-the corrected GDS, and the items in `signoff/pending`. The top's clock tree
+signoff`. Open: the top's ECO (setup, hold and slew at the top) and the
+items in `signoff/pending`. The top's clock tree
 is the tree builder's, with the SRAMs on its macro tree, and no trunk of its
 own runs up the spine. The tile's database was built at commit 4cf4a57, and
 its stage scripts have changed since only by procedures for the top and an
