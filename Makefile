@@ -210,8 +210,9 @@ $(HASH)/drt.sha: FORCE $(BUILD)/5_1_grt.odb flow/drt.tcl $(LATE)
 $(BUILD)/5_2_route.odb: $(HASH)/drt.sha
 	$(call openroad_stage,drt)
 
-# Timing ECO on the extracted routed tile, rerouted incrementally
-# The tile keeps a hold floor of 10 ps for flat timing; the top's own paths need only to meet.
+# Timing ECO on the extracted routed level, routed again from scratch when it repairs
+# The tile keeps a hold floor of 10 ps at FF, because the top's flat timing reads hold inside a
+# tile 4 to 6 ps worse than the tile alone; the top's own paths need only to meet.
 # Other floors can be given on make's command line, to see a level through before its ECO.
 ECO_HOLD_PS ?= $(if $(filter top,$(LEVEL)),0,10)
 ECO_SETUP_PS ?= 0

@@ -18,11 +18,9 @@ set setup [corner_slack SS max]
 set hold [corner_slack FF min]
 puts "extracted: setup WNS at SS $setup ps, hold WNS at FF $hold ps"
 
-# The tile keeps 10 ps of hold at FF, because the top's flat timing reads hold inside a tile
-# 4 to 6 ps worse than the tile alone. ECO_HOLD_PS sets another floor.
-# ECO_SETUP_PS sets the setup floor, 0 unless given.
-set hold_floor [expr {[info exists ::env(ECO_HOLD_PS)] ? $::env(ECO_HOLD_PS) : 10.0}]
-set setup_floor [expr {[info exists ::env(ECO_SETUP_PS)] ? $::env(ECO_SETUP_PS) : 0.0}]
+# Floors below which the level is repaired, from the Makefile
+set hold_floor $::env(ECO_HOLD_PS)
+set setup_floor $::env(ECO_SETUP_PS)
 if {$setup < $setup_floor || $hold < $hold_floor} {
     set routed {}
     foreach inst [[ord::get_db_block] getInsts] {
