@@ -25,3 +25,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# Outline at RTL freeze: the tile at 58% starting utilization, 1:2 (56.70 x 109.08 um)
+[[goal]]
+figure = "die_area_um2"
+max = 6220

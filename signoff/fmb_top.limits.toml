@@ -54,3 +54,8 @@ output_ns = [0.0, 0.355]
 [[goal]]
 figure = "bench_mac_utilization_pct"
 min = 95.0
+
+# Outline at RTL freeze: the top's own logic and SRAMs at 54% starting utilization around the eight tiles
+[[goal]]
+figure = "die_area_um2"
+max = 80000
