@@ -1,8 +1,8 @@
 strash
 dch -f
-map -B 0.9 {D}
+map -B 0.9
 topo
 buffer
-upsize {D}
-dnsize {D}
+upsize
+dnsize
 stime -p

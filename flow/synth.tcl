@@ -3,7 +3,6 @@ yosys -import
 
 set design $::env(DESIGN)
 set out_dir $::env(BUILD_DIR)
-set period $::env(CLOCK_PERIOD_PS)
 set cell_libs $::env(SYNTH_LIBS)
 set macro_libs $::env(SYNTH_MACRO_LIBS)
 set dont_use $::env(DONT_USE)
@@ -43,7 +42,9 @@ dfflibmap -liberty $::env(DFF_LIB) {*}$dont_use_args
 opt
 setundef -zero
 
-# logic, mapped for delay against the clock
+# logic, mapped for minimum delay
+# ABC gets no delay target. The script's -D would be substituted only into Yosys's own scripts,
+# never into one read from a file.
 set constraints [file join $out_dir abc.constr]
 set handle [open $constraints w]
 puts $handle "set_driving_cell BUFx2_ASAP7_75t_L"
@@ -53,7 +54,7 @@ set lib_args {}
 foreach lib $cell_libs {
     lappend lib_args -liberty $lib
 }
-abc -script $::env(ABC_SCRIPT) {*}$lib_args {*}$dont_use_args -constr $constraints -D $period
+abc -script $::env(ABC_SCRIPT) {*}$lib_args {*}$dont_use_args -constr $constraints
 splitnets
 opt_clean -purge
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
