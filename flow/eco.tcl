@@ -5,16 +5,9 @@
 source flow/common.tcl
 source flow/corners.tcl
 source flow/eco_procs.tcl
-load_design_corners $::build_dir/5_2_route.odb {SS FF}
-set ::clock_tree_built 1
-read_constraints $::env(FUNC_SDC)
-free_scan_enable
-relax_scan_enable
+load_routed 5_2_route
 set_dont_use $::env(DONT_USE)
 set_layers
-foreach corner {SS FF} {
-    read_spef -corner $corner $::build_dir/5_2_route.spef
-}
 
 set setup [corner_slack SS max]
 set hold [corner_slack FF min]
@@ -43,7 +36,6 @@ if {$setup < $setup_floor || $hold < $hold_floor || $electrical || [llength $clo
         }
     }
     # Global routing follows each change, so that only the changed nets get new guides.
-    set_layers
     derate_routing_layers
     global_route -start_incremental
     foreach pin $clock_pins {
@@ -63,7 +55,7 @@ if {$setup < $setup_floor || $hold < $hold_floor || $electrical || [llength $clo
         if {[dict exists $routed $name] && [[$inst getMaster] getName] eq [dict get $routed $name]} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
-        } elseif {[$inst getPlacementStatus] ni {FIRM FIXED COVER}} {
+        } elseif {[$inst getPlacementStatus] ni {LOCKED FIRM FIXED COVER}} {
             lappend changed $inst
         }
     }

@@ -1,4 +1,17 @@
-# Procedures of the ECO stage alone, kept apart so that the stages before it keep their inputs
+# Procedures of the ECO and swap stages, kept apart so that the stages before them keep their inputs
+
+# A routed stage's database with its extracted parasitics at SS and FF, under the functional SDC
+proc load_routed {name} {
+    load_design_corners $::build_dir/$name.odb {SS FF}
+    set ::clock_tree_built 1
+    read_constraints $::env(FUNC_SDC)
+    free_scan_enable
+    relax_scan_enable
+    foreach corner {SS FF} {
+        read_spef -corner $corner $::build_dir/$name.spef
+    }
+}
+
 # Register clock pins whose slew at SS is over the limit, worst first
 # Sign-off holds the registers' clock pins to 60 ps at TT; SS is slower, so a pin within the
 # limit at SS is within it at TT. The tiles' and SRAMs' clock pins are left out, as sign-off

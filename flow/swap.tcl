@@ -6,14 +6,8 @@
 # its LVT cell. The passes stop when no path is under the margin or nothing is left to swap.
 source flow/common.tcl
 source flow/corners.tcl
-load_design_corners $::build_dir/5_3_eco.odb {SS FF}
-set ::clock_tree_built 1
-read_constraints $::env(FUNC_SDC)
-free_scan_enable
-relax_scan_enable
-foreach corner {SS FF} {
-    read_spef -corner $corner $::build_dir/5_3_eco.spef
-}
+source flow/eco_procs.tcl
+load_routed 5_3_eco
 
 set margin $::env(SWAP_MARGIN_PS)
 set guard $::env(SWAP_HOLD_PS)
