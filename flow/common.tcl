@@ -85,6 +85,14 @@ proc free_scan_enable {} {
     }
 }
 
+# The enable switches only while shifting, where the shift mode's 10 ns period leaves it
+# 4 ns after the top's 6 ns. Timed at 889 ps, its fanout drew a chain of setup buffers in
+# every repair stage, so the repair sessions drop its setup check. Its hold check stays, and
+# sign-off times it in the shift mode.
+proc relax_scan_enable {} {
+    set_false_path -setup -from [get_ports scan_en]
+}
+
 # Supplies of every instance, repair's new cells too, by the rules the grid stage stored
 proc connect_supplies {} {
     global_connect

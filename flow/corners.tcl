@@ -30,8 +30,6 @@ proc set_layers {} {
     set_routing_layers -signal $::min_route_layer-$::max_route_layer -clock M4-$::max_route_layer
 }
 
-# The enable switches only while shifting, where the shift mode's 10 ns period leaves it
-# 4 ns after the top's 6 ns. Timed at 889 ps, its tree only drew setup repair.
 # Global-routing derating of the lower layers
 # With the kit's 0.25 on every layer, global routing put 41% on M2 and 35% on M3 against 10%
 # on M4 and under 3% above, and detailed routing met 5,169 violations on M2 and M3 in its
@@ -43,9 +41,6 @@ proc derate_routing_layers {} {
     set_global_routing_layer_adjustment M5-M6 0.15
 }
 
-proc relax_scan_enable {} {
-    set_false_path -setup -from [get_ports scan_en]
-}
 
 # Clock arrival at each macro's clock pin, in ps, for every corner loaded
 proc report_macro_clocks {} {

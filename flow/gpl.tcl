@@ -4,6 +4,7 @@ source flow/scan_chains.tcl
 load_design $::build_dir/2_5_scan.odb
 read_constraints $::env(FUNC_SDC)
 free_scan_enable
+relax_scan_enable
 
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $::min_route_layer-$::max_route_layer

@@ -3,6 +3,7 @@ source flow/common.tcl
 load_design $::build_dir/3_1_gpl.odb
 read_constraints $::env(FUNC_SDC)
 free_scan_enable
+relax_scan_enable
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $::min_route_layer-$::max_route_layer
 estimate_parasitics -placement
