@@ -97,7 +97,7 @@ SHELL := /bin/bash
 # A level's own scripts: one for each stage that sources it, and support scripts, which count for every stage.
 HOOK_DIR ?= flow/$(LEVEL)
 export HOOK_DIR
-HOOK_STAGES := floorplan pins macros pdn place stitch
+HOOK_STAGES := floorplan pins macros pdn place stitch clock
 HOOK_SUPPORT := $(filter-out $(foreach stage,$(HOOK_STAGES),$(HOOK_DIR)/$(stage).tcl),$(wildcard $(HOOK_DIR)/*.tcl))
 hook = $(wildcard $(HOOK_DIR)/$(1).tcl) $(HOOK_SUPPORT)
 
@@ -194,7 +194,7 @@ $(BUILD)/3_4_report.txt: $(HASH)/report.sha $(FAST_LIBS)
 # Clock tree, with setup and hold repair against it
 LATE := $(COMMON) flow/corners.tcl
 
-$(HASH)/cts.sha: FORCE $(BUILD)/3_3_place.odb flow/cts.tcl $(LATE)
+$(HASH)/cts.sha: FORCE $(BUILD)/3_3_place.odb flow/cts.tcl $(LATE) $(call hook,clock)
 	$(call hash_recipe,,$(SETTINGS))
 $(BUILD)/4_1_cts.odb: $(HASH)/cts.sha $(PLACE_LIBS) $(FAST_LIBS)
 	$(call openroad_stage,cts)
@@ -229,7 +229,7 @@ $(BUILD)/5_3_eco.odb: $(HASH)/eco.sha
 # parasitics: cells of the same footprint and pins, so nothing is routed again
 SWAP_MARGIN_PS ?= 8
 SWAP_HOLD_PS ?= 15
-$(HASH)/swap.sha: FORCE $(BUILD)/5_3_eco.odb flow/swap.tcl flow/extract.tcl $(LATE)
+$(HASH)/swap.sha: FORCE $(BUILD)/5_3_eco.odb flow/swap.tcl flow/eco_procs.tcl flow/extract.tcl $(LATE)
 	$(call hash_recipe,,$(SETTINGS) $(SWAP_MARGIN_PS) $(SWAP_HOLD_PS))
 $(BUILD)/5_4_swap.odb: export EXTRACT := 5_3_eco
 $(BUILD)/5_4_swap.odb: export SWAP_MARGIN_PS := $(SWAP_MARGIN_PS)

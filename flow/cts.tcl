@@ -12,18 +12,16 @@ set_layers
 # figure (51 ohm/um) is three times M5's and overstates the insertion delay.
 set_wire_rc -clock -layer M5
 
-# Tree of LVT buffers
+# A level's own clock structure, else the builder's tree of LVT buffers
 # The clock gates stay where placement put them. The builder clusters the flops behind each
 # gate and balances the gated branches against the free ones.
-# At the top the tiles and SRAMs form the builder's macro tree, which reaches each tile's clock
-# pin early by the tile's insertion delay from its Liberty. The SRAMs stay on it. Taken off and
-# hung on the nearest free-running leaf after the tree was built, the four northern SRAMs were
-# 140 to 270 um from any such register and were clocked up to 375 ps late.
-clock_tree_synthesis \
-    -root_buf BUFx12_ASAP7_75t_L \
-    -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-    -sink_clustering_enable \
-    -repair_clock_nets
+if {![hook clock]} {
+    clock_tree_synthesis \
+        -root_buf BUFx12_ASAP7_75t_L \
+        -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+        -sink_clustering_enable \
+        -repair_clock_nets
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew
