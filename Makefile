@@ -334,18 +334,25 @@ $(ABSTRACT)/fmb_tile.lef: FORCE
 $(ABSTRACT)/fmb_tile_%.lib: $(ABSTRACT)/fmb_tile.lef ;
 endif
 
-# Hand-off views of the routed level: GDS, LEF, Liberty and SPEF of each corner, netlist, SDCs
-# The views are made again once the routed database exists, so make is called anew.
+# Hand-off views of the routed level: GDS, LEF, Liberty and SPEF of each corner, netlists with
+# and without supplies and physical cells, SDCs
+# The views are made again once the routed database exists, so make is called anew. Each
+# Liberty is then held to the level's own timing on the routed database, one session a corner,
+# and the LEF's pins to the interface's order.
 VIEWS := $(BUILD)/views
-views: $(BUILD)/6_final.gds $(BUILD)/6_final.v
+views: $(BUILD)/6_final.gds $(BUILD)/6_final.spef
 	$(MAKE) LEVEL=$(LEVEL) THREADS=$(THREADS) abstract
 	@grep -qx 6_final $(OWN_VIEWS)/source.txt || { echo "the views are not from the routed database"; exit 1; }
-	@mkdir -p $(VIEWS)
+	@mkdir -p $(VIEWS) $(LOGS)
 	cp $(BUILD)/6_final.gds $(VIEWS)/$(DESIGN).gds
-	cp $(BUILD)/6_final.v $(VIEWS)/$(DESIGN).v
-	cp $(OWN_VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).lef
+	cp $(OWN_VIEWS)/$(DESIGN).lef $(OWN_VIEWS)/$(DESIGN).v $(OWN_VIEWS)/$(DESIGN)_pg.v $(VIEWS)/
 	cp $(foreach corner,$(ABSTRACT_CORNERS),$(OWN_VIEWS)/$(DESIGN)_$(corner).lib $(OWN_VIEWS)/$(DESIGN)_$(corner).spef) $(VIEWS)/
 	cp $(FUNC_SDC) $(SHIFT_SDC) $(VIEWS)/
+	@for corner in $(ABSTRACT_CORNERS); do \
+		CORNER=$$corner $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) scripts/liberty_check.tcl 2>&1 \
+			| tee $(LOGS)/liberty_check_$$corner.log || exit 1; \
+	done
+	$(PYTHON) scripts/pin_order.py $(VIEWS)/$(DESIGN).lef | tee $(VIEWS)/pin_order.txt
 	@ls -l $(VIEWS)
 
 # Reference model cases

@@ -1,4 +1,4 @@
-# Views of a level: Liberty at one corner a session, LEF once
+# Views of a level: Liberty and SPEF at one corner a session, LEF and netlists once
 # They come from the routed database with its extracted parasitics once it exists, else from
 # the placed one. The SDC is read without its driving cells (::abstract_views), because
 # write_timing_model would count the clock port's driver into every arc.
@@ -26,9 +26,14 @@ puts $handle $source
 close $handle
 write_timing_model -library_name ${::design}_$::corner -cell_name $::design $views/${::design}_$::corner.lib
 
-# The LEF blocks every routing layer of the level over its whole core, not only the layers
-# that a placed database uses yet. The blockages live in this session alone.
+# Netlists and LEF, once
+# One netlist has supplies and every physical cell, the other the logic alone. The LEF blocks
+# every routing layer of the level over its whole core, not only the layers that a placed
+# database uses yet. The blockages live in this session alone.
 if {$::corner eq "SS"} {
+    write_verilog -include_pwr_gnd $views/${::design}_pg.v
+    write_verilog -remove_cells {FILLER* TAPCELL* DECAP*} $views/$::design.v
+
     set block [ord::get_db_block]
     set core [$block getCoreArea]
     foreach layer [lrange {M1 M2 M3 M4 M5 M6 M7} 0 [string index $::max_route_layer 1]-1] {
