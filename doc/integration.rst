@@ -57,9 +57,9 @@ which is used at every corner. No port path passes through an SRAM, so the
 port arcs do not rest on that view. VDD and VSS appear in the Liberty as
 inputs without arcs.
 
-The SDC files source the sign-off command's helper (``/opt/signoff/sdc.tcl``)
+The SDC files source the sign-off command's SDC procedures (``/opt/signoff/sdc.tcl``)
 for ``at_mean_arrival clk``, which returns ``-clock clk -reference_pin`` of
-the register nearest the mean clock arrival. Without the helper, the same
+the register nearest the mean clock arrival. Without those procedures, the same
 options can name such a register directly.
 
 Outline and orientation
