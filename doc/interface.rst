@@ -108,6 +108,27 @@ an input. A source may raise valid at any time and must then hold valid and
 data until the transfer. ``out_data`` holds its value while ``out_valid`` is
 high and ``out_ready`` is low.
 
+Port timing
+~~~~~~~~~~~
+
+Every budget counts from one reference edge: the mean clock arrival at the
+top's own registers, the registers of ``fmb_top`` outside the tiles. The
+tiles' registers are clocked at the same time, and the Nkongsamba-FMB
+integration notes give the arrival at each corner.
+
+======================================  ======  =====================================================
+Ports                                   Mode    Budget outside the engine, from the reference edge
+======================================  ======  =====================================================
+``act_``, ``wgt_``, ``out_`` inputs     func    settle at most 355 ps after it and change no earlier
+``act_``, ``wgt_``, ``out_`` outputs    func    settle at least 355 ps before the next one
+``rst_n``, ``scan_en``, ``scan_in``     func    as the stream inputs
+``scan_out``, ``stat_``                 func    as the stream outputs
+every input and output                  shift   4 ns, with ``clk`` at 10 ns
+======================================  ======  =====================================================
+
+On a tile port the top has 533 ps and the tile 356 ps of the 889 ps period,
+each counted from its own registers' mean clock arrival.
+
 Weight-stream packets
 ---------------------
 

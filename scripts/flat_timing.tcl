@@ -94,6 +94,34 @@ if {[setting CLOCK_TREE 1]} {
 }
 quiet "reading $sdc" { read_sdc $sdc }
 
+# Port budgets' reference
+# The stream budgets count from the mean clock arrival at the top's own registers. Read flat,
+# the SDC takes the mean over the tiles' registers too, so the two must agree for the flat run
+# to time the ports as the top does.
+proc mean_register_arrival {pattern exclude} {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -clock_pins] {
+        set name [get_full_name $pin]
+        if {[string match $pattern $name] == $exclude} {
+            continue
+        }
+        set early [get_property $pin arrival_min_rise]
+        set late [get_property $pin arrival_max_rise]
+        set total [expr {$total + ($early + $late) / 2.0}]
+        incr count
+    }
+    if {$count == 0} {
+        fail "no register clock pins to measure"
+    }
+    return [list [expr {$total / $count}] $count]
+}
+set reference_limit 5.0
+lassign [mean_register_arrival u_tile* 1] top_mean top_count
+lassign [mean_register_arrival u_tile* 0] tile_mean tile_count
+set flat_mean [expr {($top_mean * $top_count + $tile_mean * $tile_count) / ($top_count + $tile_count)}]
+set offset [expr {$flat_mean - $top_mean}]
+
 # Every driver with a load needs parasitics, in full
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
@@ -117,6 +145,9 @@ if {$unannotated} {
 if {$partial} {
     lappend problems "$partial drivers have parasitics that miss some of their loads"
 }
+if {abs($offset) > $reference_limit} {
+    lappend problems [format "the budgets count from all registers' mean, %.1f ps off the top's own" $offset]
+}
 if {[llength $problems]} {
     puts [join [lrange [split [string trim $annotation] \n] 0 30] \n]
 }
@@ -134,6 +165,8 @@ set handle [open $report w]
 puts $handle "mode $mode\ncorner $corner\ncheck $check"
 puts $handle "netlists $top_netlist $tile_netlist\nparasitics $top_spef $tile_spef"
 puts $handle "instances $cells\n${check}_wns_ps $worst_ps\n${check}_tns_ps $total_ps"
+puts $handle [format "top_register_mean_ps %.1f (%d registers)\ntile_register_mean_ps %.1f (%d registers)\nreference_offset_ps %.1f" \
+    $top_mean $top_count $tile_mean $tile_count $offset]
 foreach problem $problems {
     puts $handle "problem $problem"
 }
