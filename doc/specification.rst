@@ -407,26 +407,155 @@ Clocking
 
 There is one clock domain, ``clk``, at 889 ps in mode ``func``. Setup is met at
 SS (0.63 V, 100 C) with 5% OCV and 27 ps of uncertainty, and hold at FF with
-8 ps. The clock enters on the west edge at the south band's height. Each tile
-has its own tree of LVT buffers, and the top's tree reaches each tile's clock
-pin earlier by the tile's insertion delay (195 ps rise at SS, from the tile's
-Liberty), so the tile's registers and the broadcast registers are clocked at
-about the same time. The tree builder puts the tiles, the clock gates and the
-SRAMs on one tree and the free registers on another, and delays the root of the
-second by about 250 ps to match. The SRAMs stay on the first tree. Hung on the
-register tree after it was built, the four northern SRAMs were 140 to 270 um
-from the nearest free register and were clocked up to 375 ps late
-(runs/top-cts-01.rst).
+8 ps. The clock enters on the west edge at the height of the south band. A
+trunk of placed buffers carries it up the central channel and splits at the
+middle of the tile stack. Each tile has a tree of its own below its clock
+pin, and the top's registers hang in groups below taps on the trunk, on
+trees that the tree builder makes. The top's clock script
+(``flow/top/clock.tcl``) finds every position below from the floorplan, so
+none is typed in.
 
-Every tile input and output is registered at the tile's edge. On a tile port
-path the top has 60% of the period (533 ps) and the tile 40% (356 ps). The
-stream ports have 355 ps input and output delays against the mean clock
-arrival, because the scratchpad abuts the south edge.
+Port budgets
+~~~~~~~~~~~~
 
-The path that sets the frequency is the accumulator loop of every expansion
-PE, a 32-bit adder and a 2:1 select that must close in one cycle. The
-multiplier is registered ahead of it. The longest broadcast wire, from the
-middle of the spine to the farthest tile input register, is about 300 um.
+The stream ports' budgets count from the mean clock arrival at the top's own
+registers, that is, the registers of ``fmb_top`` outside the tiles. The top's
+SDC takes this reference from ``at_mean_arrival``, which at the top sees each
+tile as a macro, and the top's Liberty views are written from that SDC. A
+flat timing run sees the tiles' registers as well and takes the mean of all
+of them. The clock structure puts every tile's registers at the top's mean,
+so the two references agree, and the flat check fails when they differ by
+more than 5 ps. On a tile port path the top has 60% of the period (533 ps)
+and the tile 40% (356 ps), each counted from its own registers.
+
+Top trunk
+~~~~~~~~~
+
+The trunk runs up the middle of the central channel, midway between the pin
+edges of the two SRAM columns (x = 84.6 um). The four tile pairs have their
+clock pins at heights of 81.3, 193.6, 306.0 and 418.3 um. A trunk that
+tapped each pair on its way up would clock the northern pair three stages,
+some 130 ps at SS, after the southern one. The trunk therefore runs to a
+centre node at the mean pin height and splits there into a southern and a
+northern node, each at the mean pin height of its half's two pairs. Every
+tile is then 56 um of wire from its split.
+
+=====================  =============================================  ========  =========================================
+Node                   Position in the channel                        Cell      Drives
+=====================  =============================================  ========  =========================================
+root                   middle of the south band (11.9 um)             BUFx16f   repeater 1
+repeaters 1 and 2      at thirds from the root to the centre          BUFx16f   repeater 2, centre
+centre                 mean pin height of the four pairs (249.8 um)   BUFx16f   both splits
+splits                 mean pin height of each half's pairs           BUFx16f   four tile branches, two pair taps
+                       (137.5 and 362.1 um)                                     (southern split: the band tap too)
+pair taps              each pair's pin height                         BUFx16f   register groups, SRAM branches
+band tap               halfway from the southern split to the band    BUFx16f   the band's register group
+tile branch            channel edge, level with the tile's clock pin  BUFx12    one tile clock pin
+SRAM branch            channel edge, level with the SRAM's clock pin  BUFx12    one SRAM clock pin
+group root             centroid of the group's registers              BUFx12    the builder's tree of the group
+=====================  =============================================  ========  =========================================
+
+The tiles hang on the splits and the top's registers one stage lower, on
+the taps, because a tile's own tree is deeper than the trees of the top's
+register groups. The south band's registers sit beside the clock pin, but
+their tap hangs below the southern split, so that they are clocked with the
+tiles. Every path between a tile and the top's registers shares the trunk
+from the pin to the split when both ends lie in the same half, and to the
+centre otherwise.
+
+A trunk stage drives at most 115 um of wire and five loads. At the tree
+stage the clock wires are estimated with M5's resistance and capacitance
+(19.3 ohm/um and 0.172 fF/um), and a BUFx16f stage then takes 40 to 70 ps at
+SS. The clock is routed on M4 to M7. The trunk runs vertically on M5 and M7
+in the channel, and the tile branches cross the SRAM columns on M6, above the
+SRAMs' obstructions, which end at M4.
+
+Balance
+~~~~~~~
+
+The tiles' registers set the target. A tile's registers come after its clock
+pin by its insertion delay, taken from its Liberty (the latest register at
+SS, with the 5% late derate that the SDC puts on every arrival). Every other
+branch is brought to the target by the timer's arrivals on the built trees.
+
+- Register groups. The top's free registers form one group for each pair
+  tap, by the nearest tap height, and the registers below the lowest tile
+  form the band's group. A group's root sits at the centroid of its
+  registers, and the builder makes the tree below it. BUFx12 stages between
+  the tap and the root bring the group's mean within half a stage (about
+  15 ps) of the target.
+- Clock gates. Each gate is placed at the centroid of the registers that it
+  drives, and the builder makes its tree. The gate's clock pin then goes on
+  the net within 60 um (trunk, group stages or the group's tree) at which
+  the gate's own delay, cell and tree, brings its registers nearest the
+  target. Gated branches therefore no longer spread the registers.
+- SRAMs. An SRAM has no tree of its own. Its target is the mean clock arrival
+  of the registers that drive its inputs and take its outputs, which the
+  timer finds from the paths into and out of it. Its branch goes on the net
+  within 80 um that comes nearest that target, with BUFx12 stages ahead of
+  it where none is late enough. The northern SRAMs, which only the trunk
+  passes, take their stages this way.
+
+A stage ahead of a group root delays that group alone and is not common to
+any other branch. The stages are the part of the tiles' insertion delay that
+the top's shallower trees have to make up.
+
+Tile tree
+~~~~~~~~~
+
+The tile's tree comes from its own script (``flow/tile/clock.tcl``). Every
+register is four cells from the clock pin: a root, a branch, a clock gate or
+a stand-in buffer, and a leaf. Each of the 84 clock gates is placed at the
+centroid of its registers and drives one leaf beside them. The 223 free
+registers form seven compact groups of at most 32, the median gated fanout,
+and each group's leaf is driven through a stand-in buffer where a gate would
+be, so that free and gated registers are equally deep without a delay chain.
+Ten branches (the square root of the 91 gates and stand-ins) sit at the
+centroids of their shares, and two roots, one for each square half of the
+tile, sit at the clock pin. Each buffer is then sized from the leaves up to
+the LVT size whose latest sink comes earliest with at most 40 ps of slew at
+SS, and the tree's cells are fixed, so that the legaliser places later cells
+around them.
+
+The builder's tree had six cells on a gated register's path, a tree of depth
+two under every gate although no gated net has more than 64 registers, and
+three delay buffers ahead of the free registers. Its mean insertion was
+204.6 ps at SS on the placement estimate and 190.8 ps routed. The tile's own
+tree gives 150.0 ps on the placement estimate and 159.2 ps after global
+routing, with 110 buffers against 431 (runs/tile-cts-02.rst). Every
+picosecond less in the tile is a picosecond less that the top's register
+groups need in stages, and less clock path that is not common to a tile and
+the top.
+
+Figures
+~~~~~~~
+
+The tree stage of top-cts-02, on the tile of the previous build, gave these
+arrivals, midway between early and late. The tiles' registers are their
+clock pins plus the latest register of the tile's Liberty.
+
+============================================  ==================  ==================
+Figure                                        SS                  FF
+============================================  ==================  ==================
+top's registers, mean and spread              493.6 ps, 91.4 ps   321.3 ps, 45.3 ps
+tile clock pins                               318.6 to 324.5 ps   215.2 to 220.6 ps
+tile registers against the mean               +20.1 to +26.0 ps   -9.2 to -3.9 ps
+SRAM clock pins against the mean              -9.6 to +45.3 ps    -8.9 to +19.9 ps
+launch and capture side of the worst tile     311 and 305 ps      170 and 188 ps
+port paths, from the centre node
+============================================  ==================  ==================
+
+With 5% OCV on each side, a tile port path whose clocks part at the centre
+carries about 31 ps of setup pessimism at SS, against about 48 ps with the
+builder's tree, whose paths parted at the first buffer after the clock pin.
+Scan shift uses the same tree at 10 ns, where only hold matters, and its
+hold is that of the functional mode.
+
+Every tile input and output is registered at the tile's edge. The path that
+sets the frequency is the accumulator loop of every expansion PE, a 32-bit
+adder and a 2:1 select that must close in one cycle. The multiplier is
+registered ahead of it. The longest broadcast wire, from the middle of the
+spine to the farthest tile input register, is about 300 um.
 
 Reset
 -----

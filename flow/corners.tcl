@@ -57,20 +57,3 @@ proc report_macro_clocks {} {
         puts "[$inst getName]/clk arrival (ps): [join $times {, }]"
     }
 }
-
-# Extra hold margin at the SRAMs' inputs, for the repair on placement parasitics
-# An SRAM's clock pin hangs at the end of a long leaf wire, which the routed estimate makes
-# about 40 ps slower than the placement estimate, and the SRAMs need 50 ps of hold. Repaired
-# only on global-route parasitics, where every buffer reroutes its nets, 582 such endpoints
-# took over 50 minutes at the top. The margin lives in the flow's session alone.
-proc sram_hold_margin {} {
-    set clock_pins {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[string match fakeram* [[$inst getMaster] getName]]} {
-            lappend clock_pins [$inst getName]/clk
-        }
-    }
-    if {[llength $clock_pins]} {
-        set_clock_uncertainty -hold 48 [get_pins $clock_pins]
-    }
-}

@@ -33,7 +33,6 @@ set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)
 free_scan_enable
 relax_scan_enable
-sram_hold_margin
 
 # Setup, then hold with margin
 # The tile keeps 10 ps of hold margin at FF, because flat timing at the top reads hold

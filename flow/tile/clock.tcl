@@ -1,0 +1,217 @@
+# Tile clock tree: roots at the clock pin, one branch level, then each gate and its leaf
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+proc microns {value} {
+    return [ord::dbu_to_microns $value]
+}
+
+proc dbu {value} {
+    return [ord::microns_to_dbu $value]
+}
+
+# A placed clock buffer on the input net; returns its new output net
+proc clock_buffer {name master x y input} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setLocation [dbu $x] [dbu $y]
+    $inst setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_clk]
+    $output setSigType CLOCK
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $output
+    lappend ::clock_buffers $inst
+    return $output
+}
+
+proc reconnect {iterms net} {
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+
+# Mean location of the pins' instances, in microns
+proc centroid {iterms} {
+    set xs 0.0
+    set ys 0.0
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] x y
+        set xs [expr {$xs + [microns $x]}]
+        set ys [expr {$ys + [microns $y]}]
+    }
+    return [list [expr {$xs / [llength $iterms]}] [expr {$ys / [llength $iterms]}]]
+}
+
+# Pins in the given number of parts of near-equal count, each cut made across the longer
+# side of the part's box, so that every part stays compact
+proc split_pins {iterms parts} {
+    if {$parts <= 1} {
+        return [list $iterms]
+    }
+    set points {}
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend points [list $iterm $x $y]
+    }
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 0}]
+    set first [expr {$parts / 2}]
+    set count [expr {round([llength $sorted] * double($first) / $parts)}]
+    return [concat \
+        [split_pins [lrange $sorted 0 $count-1] $first] \
+        [split_pins [lrange $sorted $count end] [expr {$parts - $first}]]]
+}
+
+proc buffers_named {pattern} {
+    return [lmap inst $::clock_buffers {expr {[string match $pattern [$inst getName]] ? $inst : [continue]}}]
+}
+
+# Sinks of the clock pin
+set clock_net [[$block findBTerm clk] getNet]
+set gates {}
+set registers {}
+foreach iterm [$clock_net getITerms] {
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        lappend gates [$iterm getInst]
+    } else {
+        lappend registers $iterm
+    }
+}
+puts "clock sinks: [llength $gates] gates, [llength $registers] free registers"
+
+# Every buffer starts at BUFx12, in the middle of the range, and is sized once the tree stands.
+set buffer_sizes [lmap name {BUFx4 BUFx6f BUFx12 BUFx12f BUFx16f BUFx24} {$db findMaster ${name}_ASAP7_75t_L}]
+set start_size [$db findMaster BUFx12_ASAP7_75t_L]
+set ::clock_buffers {}
+
+# Each gate and its leaf at the centroid of the gate's registers
+set branch_sinks {}
+set fanouts {}
+foreach gate $gates {
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set sinks [lsearch -all -inline -not -exact [$gated_net getITerms] [$gate findITerm GCLK]]
+    lassign [centroid $sinks] x y
+    $gate setLocation [dbu $x] [dbu $y]
+    reconnect $sinks [clock_buffer clock_leaf_[llength $fanouts] $start_size $x $y $gated_net]
+    lappend fanouts [llength $sinks]
+    lappend branch_sinks [$gate findITerm CLK]
+}
+
+# Free registers in groups the size of the median gated net
+# Each group's leaf is driven through a stand-in buffer where a gate would be, so that free
+# and gated registers are equally deep and no delay chain is needed to balance them. The
+# groups hold most of the port registers and come out about 15 ps ahead of the gated
+# ones, which suits the input ports' hold against the mean arrival.
+set group_size [lindex [lsort -integer $fanouts] [expr {[llength $fanouts] / 2}]]
+set groups [split_pins $registers [expr {int(ceil([llength $registers] / double($group_size)))}]]
+set index 0
+foreach group $groups {
+    lassign [centroid $group] x y
+    set stand_in [clock_buffer clock_stand_in_$index $start_size $x $y $clock_net]
+    reconnect $group [clock_buffer clock_free_leaf_$index $start_size $x $y $stand_in]
+    lappend branch_sinks [[$block findInst clock_stand_in_$index] findITerm A]
+    incr index
+}
+puts "[llength $groups] free groups of up to $group_size registers"
+
+# Branches over the gates and stand-ins
+# There are as many branches as each branch has sinks, so that the roots and the branches
+# share the fanout evenly.
+set parts [expr {round(sqrt([llength $branch_sinks]))}]
+set branches {}
+foreach group [split_pins $branch_sinks $parts] {
+    set name clock_branch_[llength $branches]
+    lassign [centroid $group] x y
+    reconnect $group [clock_buffer $name $start_size $x $y $clock_net]
+    lappend branches [[$block findInst $name] findITerm A]
+}
+
+# Roots at the clock pin, one for each square half of the tile
+# The roots sit at the pin, so that the pin's driver sees only their inputs and the long
+# wires out to the branches are driven by the roots.
+set core [$block getCoreArea]
+set roots [expr {round(double([$core dy]) / [$core dx])}]
+set pin_box [[$block findBTerm clk] getBBox]
+set x [microns [$core xMin]]
+set y [microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+set index 0
+foreach group [split_pins $branches $roots] {
+    reconnect $group [clock_buffer clock_root_$index $start_size $x $y $clock_net]
+    incr index
+}
+puts "[llength $branches] branches, $roots roots at ([format %.2f $x], [format %.2f $y])"
+
+# Sizes
+# The clock is propagated before sizing, because the timer gives an ideal clock's network
+# ideal slews.
+set_propagated_clock [all_clocks]
+
+# Latest arrival and worst slew at SS over the sinks that a buffer drives
+proc sink_timing {inst} {
+    set arrival 0.0
+    set slew 0.0
+    foreach pin [get_pins -of_objects [get_nets [$inst getName]_clk] -filter direction==input] {
+        set arrival [expr {max($arrival, [get_property $pin arrival_max_rise])}]
+        set slew [expr {max($slew, [get_property $pin slew_max_rise])}]
+    }
+    return [list $arrival $slew]
+}
+
+# Of the sizes that keep the sinks' slew within the limit, the one whose latest sink is
+# earliest
+proc choose_size {inst sizes slew_limit} {
+    set best ""
+    foreach master $sizes {
+        $inst swapMaster $master
+        lassign [sink_timing $inst] arrival slew
+        if {$slew <= $slew_limit && ($best eq "" || $arrival < $best_arrival)} {
+            set best $master
+            set best_arrival $arrival
+        }
+    }
+    if {$best eq ""} {
+        set best [lindex $sizes end]
+    }
+    $inst swapMaster $best
+}
+
+# Sized from the leaves up, one level at a time
+# Swapping a cell drops the estimated parasitics of the net at its input, so the wires are
+# estimated again before each level. Slew at the sinks is held to 40 ps at SS, well inside
+# sign-off's 60 ps at TT.
+set slew_limit 40.0
+foreach level {{clock_leaf_* clock_free_leaf_*} clock_stand_in_* clock_branch_* clock_root_*} {
+    estimate_parasitics -placement
+    foreach pattern $level {
+        foreach inst [buffers_named $pattern] {
+            choose_size $inst $buffer_sizes $slew_limit
+        }
+    }
+}
+
+set sizes {}
+foreach inst $::clock_buffers {
+    dict incr sizes [[$inst getMaster] getName]
+}
+puts "clock buffers: $sizes"
+
+# The tree's cells are fixed once legal, so that the legaliser after repair moves the new
+# cells around them and the tree keeps its balance.
+detailed_placement
+foreach inst [concat $::clock_buffers $gates] {
+    $inst setPlacementStatus FIRM
+}
+
+# Every register behind a leaf
+foreach pin [all_registers -clock_pins] {
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter direction==output]
+    if {![string match clock_*leaf_* [get_full_name $driver]]} {
+        error "[get_full_name $pin] is not driven by a leaf of the clock tree"
+    }
+}

@@ -1,0 +1,360 @@
+# Clock trunk of the top, with the builder's trees below its taps
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set trunk_buffer [$db findMaster BUFx16f_ASAP7_75t_L]
+set branch_buffer [$db findMaster BUFx12_ASAP7_75t_L]
+
+proc microns {value} {
+    return [ord::dbu_to_microns $value]
+}
+
+proc pin_xy {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    return [list [microns $x] [microns $y]]
+}
+
+proc centroid {iterms} {
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+        lassign [pin_xy $iterm] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
+# A placed clock buffer on the input net; returns its new output net
+proc clock_buffer {name master x y input} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $inst setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_clk]
+    $output setSigType CLOCK
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $output
+    return $output
+}
+
+proc move_sink {iterm net} {
+    $iterm disconnect
+    $iterm connect $net
+}
+
+# Late arrival at SS, in ps
+proc arrival {pin_name} {
+    return [get_property [get_pins $pin_name] arrival_max_rise]
+}
+
+proc iterm_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Sinks of the clock net
+set clock_net [[$block findBTerm clk] getNet]
+set tiles {}
+set srams {}
+set gates {}
+set flops {}
+foreach iterm [$clock_net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master getName] eq "fmb_tile"} {
+        lappend tiles $iterm
+    } elseif {[$master isBlock]} {
+        lappend srams $iterm
+    } elseif {[string match ICG* [$master getName]]} {
+        lappend gates $iterm
+    } else {
+        lappend flops $iterm
+    }
+}
+puts "clock sinks: [llength $tiles] tiles, [llength $srams] SRAMs, [llength $gates] clock gates, [llength $flops] free registers"
+
+# Channel between the SRAM columns
+# The west column's pins face east and the east column's face west, so the channel lies
+# between the two pin edges.
+set west_edge 0
+set east_edge [microns [[$block getDieArea] xMax]]
+foreach iterm $srams {
+    set box [[$iterm getInst] getBBox]
+    if {[[$iterm getInst] getOrient] eq "MY"} {
+        set west_edge [expr {max($west_edge, [microns [$box xMax]])}]
+    } else {
+        set east_edge [expr {min($east_edge, [microns [$box xMin]])}]
+    }
+}
+set channel_x [expr {($west_edge + $east_edge) / 2}]
+
+# Tile pairs, by the height of their clock pins
+set pair_heights {}
+foreach iterm $tiles {
+    lappend pair_heights [format %.2f [lindex [pin_xy $iterm] 1]]
+}
+set pair_heights [lsort -real -unique $pair_heights]
+if {[llength $pair_heights] != 4} {
+    error "expected four tile pairs, found clock pins at heights $pair_heights"
+}
+lassign $pair_heights pair0 pair1 pair2 pair3
+
+# South band, below the lowest tile
+set band_top [microns [[$block getDieArea] yMax]]
+foreach iterm $tiles {
+    set band_top [expr {min($band_top, [microns [[[$iterm getInst] getBBox] yMin]])}]
+}
+set band_y [expr {$band_top / 2}]
+puts [format "channel at x %.2f um, tile pairs at %s um, south band below %.2f um" $channel_x $pair_heights $band_top]
+
+# Trunk up the channel to the centre of the tile pairs
+# The centre sits at the mean pair height, so that the split below it reaches every pair at
+# the same depth. The south band's tap hangs from the southern split too, which puts the
+# band's registers at the tiles' depth although the clock pin is beside them.
+set centre_y [expr {($pair0 + $pair1 + $pair2 + $pair3) / 4}]
+set south_y [expr {($pair0 + $pair1) / 2}]
+set north_y [expr {($pair2 + $pair3) / 2}]
+
+set net [clock_buffer clock_root $trunk_buffer $channel_x $band_y $clock_net]
+set repeaters 2
+for {set index 1} {$index <= $repeaters} {incr index} {
+    set y [expr {$band_y + ($centre_y - $band_y) * $index / ($repeaters + 1)}]
+    set net [clock_buffer clock_trunk_$index $trunk_buffer $channel_x $y $net]
+}
+set centre [clock_buffer clock_centre $trunk_buffer $channel_x $centre_y $net]
+set south [clock_buffer clock_south $trunk_buffer $channel_x $south_y $centre]
+set north [clock_buffer clock_north $trunk_buffer $channel_x $north_y $centre]
+
+# Taps
+set taps {}
+foreach height $pair_heights parent [list $south $south $north $north] index {0 1 2 3} {
+    dict set taps $index [clock_buffer clock_tap_$index $trunk_buffer $channel_x $height $parent]
+}
+set band_tap_y [expr {($south_y + $band_y) / 2}]
+dict set taps band [clock_buffer clock_tap_band $trunk_buffer $channel_x $band_tap_y $south]
+set tap_heights [dict create 0 $pair0 1 $pair1 2 $pair2 3 $pair3 band $band_y]
+
+proc nearest_tap {y} {
+    global tap_heights band_top
+    if {$y < $band_top} {
+        return band
+    }
+    set best 0
+    foreach key {1 2 3} {
+        if {abs($y - [dict get $tap_heights $key]) < abs($y - [dict get $tap_heights $best])} {
+            set best $key
+        }
+    }
+    return $best
+}
+
+# Each tile and each SRAM on a branch buffer of its own, in the channel beside its pin
+# The tiles hang on the splits, one stage above the taps, because their own trees are deeper
+# than the registers' trees below the taps.
+set branches {}
+foreach iterm [concat $tiles $srams] {
+    lassign [pin_xy $iterm] x y
+    set x [expr {$x < $channel_x ? $west_edge + 1.0 : $east_edge - 2.0}]
+    set name clock_[string map {\\ "" [ "" ] "" . _} [[$iterm getInst] getName]]
+    if {$iterm in $tiles} {
+        set parent [expr {$y < $centre_y ? $south : $north}]
+    } else {
+        set parent [dict get $taps [nearest_tap $y]]
+    }
+    move_sink $iterm [clock_buffer $name $branch_buffer $x $y $parent]
+    dict set branches $iterm $name
+}
+
+# Clock gates at the centroid of the registers they drive, first on their nearest tap
+set gated {}
+foreach iterm $gates {
+    set inst [$iterm getInst]
+    set sinks {}
+    foreach sink [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$sink getInst] ne $inst} {
+            lappend sinks $sink
+        }
+    }
+    dict set gated $iterm $sinks
+    lassign [centroid $sinks] x y
+    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    move_sink $iterm [dict get $taps [nearest_tap $y]]
+}
+
+# Free registers in groups, one for each tap, each with a root at its centroid
+set groups {}
+foreach iterm $flops {
+    dict lappend groups [nearest_tap [lindex [pin_xy $iterm] 1]] $iterm
+}
+set tree_nets {}
+dict for {key sinks} $groups {
+    lassign [centroid $sinks] x y
+    set net [clock_buffer clock_group_$key $branch_buffer $x $y [dict get $taps $key]]
+    foreach iterm $sinks {
+        move_sink $iterm $net
+    }
+    lappend tree_nets [$net getName]
+    puts [format "register group %s: %d registers, root at (%.1f, %.1f)" $key [llength $sinks] $x $y]
+}
+foreach iterm $gates {
+    lappend tree_nets [[[[$iterm getInst] findITerm GCLK] getNet] getName]
+}
+
+# Trees below the group roots and the gates
+detailed_placement
+clock_tree_synthesis \
+    -clk_nets [join $tree_nets] \
+    -root_buf BUFx12_ASAP7_75t_L \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+    -sink_clustering_enable \
+    -repair_clock_nets
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Balance
+# The tiles' registers set the target. Buffer stages between a register group's tap and its
+# root bring the group's registers within half a stage of the target. A clock gate,
+# whose own delay is its cell and its tree, goes on the net of its group where its registers
+# meet the target, and an SRAM's branch likewise, with stages of its own where no net is late
+# enough.
+proc clock_drivers {x y reach pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp $pattern [$inst getName]]} {
+            continue
+        }
+        lassign [$inst getLocation] ix iy
+        if {abs([microns $ix] - $x) + abs([microns $iy] - $y) <= $reach} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+# The wire from a new driver is estimated from its length on M5, the clock layer of the estimate.
+proc attach {input own target reach pattern} {
+    lassign [pin_xy $input] x y
+    set best ""
+    set best_error 1e9
+    foreach driver [clock_drivers $x $y $reach $pattern] {
+        lassign [$driver getLocation] dx dy
+        set length [expr {abs([microns $dx] - $x) + abs([microns $dy] - $y)}]
+        set wire [expr {0.5 * 0.0193 * 0.1716 * $length * $length + 0.0193 * $length * 2.0}]
+        set time [expr {[arrival [$driver getName]/Y] + $wire + $own}]
+        set error [expr {abs($time - $target)}]
+        if {$error < $best_error} {
+            set best $driver
+            set best_error $error
+            set best_time $time
+        }
+    }
+    if {$best eq ""} {
+        error "no clock net within $reach um of [iterm_name $input]"
+    }
+    move_sink $input [[$best findITerm Y] getNet]
+    return [list [$best getName] [expr {$best_time - $target}]]
+}
+
+# Buffer stages ahead of a branch's input until its sinks come within half a stage of the target
+proc add_stages {name input sinks target} {
+    set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+    lassign [pin_xy $input] x y
+    set stages 0
+    set stage_delay 30.0
+    while {$stages < 6} {
+        set early [expr {$target - [mean_arrival $sinks]}]
+        if {$early < $stage_delay / 2} {
+            break
+        }
+        incr stages
+        set before [mean_arrival $sinks]
+        set output [clock_buffer ${name}_stage_$stages $master [expr {$x - 1.0 * $stages}] $y [$input getNet]]
+        move_sink $input $output
+        estimate_parasitics -placement
+        set stage_delay [expr {[mean_arrival $sinks] - $before}]
+    }
+    return $stages
+}
+
+proc mean_arrival {iterms} {
+    set total 0.0
+    foreach iterm $iterms {
+        set total [expr {$total + [arrival [iterm_name $iterm]]}]
+    }
+    return [expr {$total / [llength $iterms]}]
+}
+
+# Tiles
+# A tile's registers come after its pin by its insertion delay, the latest register's in its
+# Liberty at SS. The arrivals here are late ones, with the SDC's 5% derate, so the tile's
+# insertion gets that derate too.
+proc tile_insertion {} {
+    set path [lsearch -inline $::env(MACRO_LIBS) */fmb_tile_SS.lib]
+    set handle [open $path]
+    set text [read $handle]
+    close $handle
+    set pin [string range $text [string first {pin("clk")} $text] end]
+    set pattern {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}
+    if {![regexp $pattern $pin -> time]} {
+        error "no max_clock_tree_path on the clock pin in $path"
+    }
+    return $time
+}
+set insertion [expr {1.05 * [tile_insertion]}]
+set target [expr {[mean_arrival $tiles] + $insertion}]
+puts [format "target %.1f ps at SS: the tiles' registers, with an insertion of %.1f ps" $target $insertion]
+
+# Register groups
+dict for {key sinks} $groups {
+    set input [[$block findInst clock_group_$key] findITerm A]
+    set stages [add_stages clock_group_$key $input $sinks $target]
+    puts [format "register group %s: %d stages below its tap, %.1f ps" $key $stages [mean_arrival $sinks]]
+}
+
+# Gates
+set tree_nodes {^clock_(root|trunk|centre|south|north|tap|band|group)|^clkbuf_.*clock_group}
+dict for {iterm sinks} $gated {
+    set own [expr {[mean_arrival $sinks] - [arrival [iterm_name $iterm]]}]
+    lassign [attach $iterm $own $target 60 $tree_nodes] driver error
+    puts [format "%s: %.1f ps below its pin, on %s (%+.1f ps)" [[$iterm getInst] getName] $own $driver $error]
+}
+estimate_parasitics -placement
+
+# SRAMs at the mean of the registers that drive their inputs and take their outputs
+foreach iterm $srams {
+    set inst [$iterm getInst]
+    set inputs {}
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction==input"] {
+        if {[get_property $pin lib_pin_name] ne "clk"} {
+            lappend inputs $pin
+        }
+    }
+    set registers {}
+    foreach end [find_timing_paths -to $inputs -path_delay max -corner SS -group_path_count 10000 -endpoint_path_count 4] {
+        set start [lindex [[$end path] pins] end]
+        dict set registers [get_full_name [get_cells -of_objects $start]] 1
+    }
+    foreach end [find_timing_paths -from [get_cells [$inst getName]] -path_delay max -corner SS -group_path_count 10000 -endpoint_path_count 1] {
+        dict set registers [get_full_name [get_cells -of_objects [$end pin]]] 1
+    }
+    set clock_pins {}
+    foreach name [dict keys $registers] {
+        set clock_pin [get_pins -quiet $name/CLK]
+        if {[llength $clock_pin]} {
+            lappend clock_pins $clock_pin
+        }
+    }
+    set total 0.0
+    foreach clock_pin $clock_pins {
+        set total [expr {$total + [get_property $clock_pin arrival_max_rise]}]
+    }
+    set sram_target [expr {$total / [llength $clock_pins]}]
+    set branch [dict get $branches $iterm]
+    set input [[$block findInst $branch] findITerm A]
+    set own [expr {[arrival [iterm_name $iterm]] - [arrival [iterm_name $input]]}]
+    lassign [attach $input $own $sram_target 80 $tree_nodes] driver error
+    estimate_parasitics -placement
+    set stages [add_stages $branch $input [list $iterm] $sram_target]
+    puts [format "%s: %.1f ps against %.1f ps, the mean of %d registers, on %s and %d stages" \
+        [$inst getName] [arrival [iterm_name $iterm]] $sram_target [llength $clock_pins] $driver $stages]
+}
+estimate_parasitics -placement
