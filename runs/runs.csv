@@ -21,3 +21,7 @@ top-eco-01,fmb_top,EXP_PES 13,6_final,-44.6,-44.6,-21.9,0,0,,83.9,2.52
 top-eco-02,fmb_top,EXP_PES 13,6_final,-45.6,-1280.8,6.7,0,0,,83.9,2.52
 top-swap-01,fmb_top,EXP_PES 13,6_final,8.8,0.0,6.6,0,0,,83.9,4.65
 top-signoff-02,fmb_top,EXP_PES 13,signoff,8.8,0.0,6.6,0,0,3711.9,84.0,4.65
+tile-cts-02,fmb_tile,EXP_PES 13,4_1_cts,12.7,0.0,9.1,,,3575.0,,
+tile-cts-02,fmb_tile,EXP_PES 13,5_1_grt,3.2,,4.9,0,,,,
+top-cts-02,fmb_top,EXP_PES 13,4_1_cts,15.0,0.0,8.1,,,,,
+top-cts-02,fmb_top,EXP_PES 13,5_1_grt,-13.0,-32.0,-14.4,0,,,,
