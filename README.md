@@ -16,14 +16,37 @@ beats. The plan is in `doc/specification.rst` and every port is specified in
 
 ## Status
 
-Both levels give `SIGNOFF PASS`: the tile on its own, and the top with the
-eight hardened tiles and eleven SRAMs at 889 ps, in modes `func` and `shift`
-at SS, TT and FF (runs/top-signoff-02.rst). The project's own checks pass
-except flat timing across the levels, whose input-port hold misses by
-5.5 ps at FF and stays in `signoff/pending`. The top's figures come from the
-build of commit ffd4797 (the ECO and swap stages), and the tile's routed
-rows from commit 4cf4a57 (its sign-off was run again at commit e5c1e5f with
-the same figures).
+The last signed-off databases give `SIGNOFF PASS` at both levels: the tile
+built at commit 4cf4a57 and the top built at commit ffd4797, with the eight
+hardened tiles and eleven SRAMs at 889 ps, in modes `func` and `shift` at SS,
+TT and FF (runs/top-signoff-02.rst). The table's figures come from those
+builds unless a row names another run. The committed scripts have changed
+since, so those databases no longer come from the scripts as they stand:
+
+- The top's clock is now a designed trunk up the central channel with the
+  tiles on its splits and the top's registers, gates and SRAMs balanced to
+  the tiles' registers (specification, section Clocking). At the tree stage
+  it removed the 13 root delay buffers, cut the top's register spread from
+  137 to 91 ps at SS and the hold buffers from 4,419 to 2,827, and parted the
+  clocks of the worst tile port paths at the centre node instead of the
+  first buffer (runs/top-cts-02.rst). It has not yet been routed through the
+  ECO and signed off.
+- The tile's tree is its own, four cells deep, with a mean insertion of
+  150 ps at SS on the placement estimate against the builder's 205 ps
+  (runs/tile-cts-02.rst).
+- The flow was cleaned up: the ABC script lost its `{D}` tokens with
+  byte-identical netlists (runs/synth-abc-01.rst), the ECO and swap stages
+  share one opening procedure, the ECO no longer counts the locked well taps
+  and sets its layers once, and the placement stages drop `scan_en`'s setup
+  check as the later stages did.
+- The hand-off views gained netlists with and without supplies, each
+  Liberty checked against the level's routed timing, and the LEF's pin order
+  checked against the interface (runs/views-check-01.rst). The integration
+  notes are in `doc/integration.rst`.
+
+A clean build of both levels from these scripts (`make signoff THREADS=8`
+from a fresh clone) had been started and had not finished when this README
+was written, so neither level is signed off from the committed scripts yet.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -47,6 +70,8 @@ the same figures).
 | Top own region | 54% at start | 54.3% start, 55.9% placed | runs/top-place-05.rst |
 | Top SLVT share | at most 32% | 4.65% routed (648 cells swapped by the swap stage) | runs/top-swap-01.rst |
 | Top clock | tile pins early by the tile's insertion | registers' mean 580.4 ps at SS, 156.5 ps spread; tiles' pins 296 to 425 ps, SRAMs 527 to 651 ps at SS | runs/top-cts-01.rst, runs/top-swap-01.rst, runs/top-signoff-02.rst |
+| Top clock, designed trunk (tree stage, not yet routed) | tiles' registers within about 20 ps of the top's mean, no root delay chain | tiles +20 to +26 ps at SS, -9 to -4 ps at FF; registers' spread 91 ps at SS; 0 root delay buffers; 2,827 hold buffers; setup +15.0 ps, hold +8.1 ps | runs/top-cts-02.rst |
+| Tile clock, own tree (tree stage, not yet routed) | shallower than the builder's | 150.0 ps mean insertion at SS, 110 buffers | runs/tile-cts-02.rst |
 | Static IR drop | 3% per rail (1% tile, 2% top) | tile 0.30%; top 0.67% VDD, 0.70% VSS, workload activity and the SRAMs' estimated power | runs/tile-signoff-01.rst, runs/top-signoff-02.rst |
 | Top DRC and LVS | clean | clean (258 rules), 7 of 7 | runs/top-signoff-02.rst |
 | Top power | no target | 137.1 mW at TT on the workload, of which tiles and SRAMs 124.0 mW (SRAMs estimated), leakage 1.48 mW | runs/top-signoff-02.rst |
@@ -54,43 +79,38 @@ the same figures).
 | Flat timing across the levels | met | func SS +8.3 ps; func FF -5.5 ps on input-port hold (pending); shift met | `scripts/flat_timing.sh`, runs/top-signoff-02.rst |
 | Scan shift, scan ports, four-state reset | pass | pass at both levels (top: 18 chains, 23,335 flops) | `make checks`, runs/top-signoff-02.rst |
 
-The RTL is ready to freeze at commit cc71cbf, its last change: each level,
-signed off on its own, meets timing routed and extracted at every corner,
-and equivalence, gatesim,
-the bench, coverage and mutants pass on it (runs/top-signoff-02.rst). The
-reports call for no further RTL change. Two margins are thin: the readout
-lane's multiply paths reach +8.8 ps at SS only with SLVT cells from the swap
-stage, and the gated clock branches spread the top's registers over 156 ps.
+The RTL is frozen at commit cc71cbf. Each level, signed off on its own,
+met timing routed and extracted at every corner, and equivalence, gatesim,
+the bench, coverage and mutants pass on it (runs/top-signoff-02.rst). No
+report since has called for an RTL change.
 
 Closed: the interface and specification, the reference model and cases, the
 full-size RTL of both levels, the testbench with its mutants and coverage
 (in CI), the constraints of both modes, the flow to GDS with a scripted ECO
-and VT-swap stage, hand-off views at both levels, the sign-off of both
-levels, and the project's own checks in `make signoff`.
+and VT-swap stage, the designed clock structure of both levels at the tree
+stage, hand-off views at both levels with their checks, the integration
+notes, and the project's own checks in `make signoff`.
 
 Open:
 
-- Flat timing's input-port hold at FF (`signoff/pending`): a flat run takes
-  the port budgets from every register's mean arrival, the tiles' too, which
-  is 40 ps earlier than the top's own.
-- The top's clock tree is the tree builder's, with no trunk of its own up
-  the spine, and the SRAMs stay on its macro tree beside the tiles. Hung on
-  the register tree they were clocked up to 375 ps late (runs/top-cts-01.rst).
-- The tile's database was built at commit 4cf4a57. Its stage scripts have
-  changed since: procedures for the top, an equal repair limit, an ECO that
-  routes only changed nets, and the swap stage. A clean rebuild of the tile
-  reproduced synthesis byte for byte and placement to the figure (+15.3 ps at
-  SS), but was not carried through sign-off (runs/tile-rebuild-01.rst).
-- The ECO stage's count of legalised cells includes the 3,830 well taps,
-  which it leaves locked (runs/top-eco-02.rst), and it sets the routing
-  layers twice. Both are left as they are, because any edit of the stage
-  reruns it (50 minutes) and the signed-off top would then no longer come
-  from the committed scripts until it is rebuilt and signed off again.
+- Both levels' sign-off from the committed scripts. The clean build of
+  `make signoff` had not ended, and the table's routed figures come from the
+  earlier builds named above.
+- Flat timing's input-port hold at FF (`signoff/pending`, -5.5 ps on the
+  earlier build). The flat check now also fails when the flat run's
+  reference, the mean of all registers, lies more than 5 ps from the top's
+  own registers' mean (-18.0 ps on the earlier build). The designed trunk
+  puts the tiles' registers at the top's mean to close it, which only the
+  clean build can show.
+- The designed trunk's figures after detailed routing, the ECO and the swap
+  stage, and its hold at the SRAMs' inputs (-14.4 ps at FF after global
+  routing, runs/top-cts-02.rst).
+- The tile's own tree holds +4.9 ps of hold after global routing, against
+  +8.3 ps with the builder's, and its registers spread by 37 ps; the ECO's
+  10 ps hold floor repairs it, and the routed clock slews are not known yet
+  (runs/tile-cts-02.rst).
 - The top's functional SDC keeps one exception, the setup of `scan_in`,
   whose structure `scripts/check_scan_ports.tcl` proves on each level.
-- `flow/synth.abc` carries `{D}` placeholders that ABC does not fill when the
-  script comes from a file, so the mapping is for minimum delay (removing
-  them gave the same netlist).
 
 ## What is needed
 
