@@ -104,7 +104,7 @@ hook = $(wildcard $(HOOK_DIR)/$(1).tcl) $(HOOK_SUPPORT)
 COMMON := flow/common.tcl $(FUNC_SDC) /opt/signoff/sdc.tcl $(MACRO_LEFS) $(MACRO_LIBS)
 SETTINGS := $(DESIGN) $(VT_PLACE) $(DONT_USE) $(CLOCK_PERIOD_PS)
 
-.PHONY: synth floorplan pins macros pdn scan gpl resize place cts grt route eco swap final gds scan-sim views abstract model signoff checks clean ci FORCE
+.PHONY: clock-report synth floorplan pins macros pdn scan gpl resize place cts grt route eco swap final gds scan-sim views abstract model signoff checks clean ci FORCE
 FORCE:
 
 # Kit Liberty
@@ -286,6 +286,10 @@ $(BUILD)/6_scan_shift.txt: $(BUILD)/6_final.v scripts/scan_shift_sim.py $(PLACE_
 		$(SCAN_SIM_BLOCKS) | tee $@.tmp
 	mv $@.tmp $@
 
+# Clock figures of the routed top at SS and FF
+clock-report: $(BUILD)/6_final.spef
+	CLOCK_REPORT_DIR=$(BUILD)/clock_report scripts/clock_report.sh $(BUILD)/6_final.odb $(BUILD)/6_final.spef
+
 floorplan: $(BUILD)/2_1_floorplan.odb
 pins: $(BUILD)/2_2_pins.odb
 macros: $(BUILD)/2_3_macros.odb
@@ -384,6 +388,7 @@ signoff:
 	$(SIGNOFF) run signoff/fmb_tile.toml --out build/signoff/fmb_tile -j $(THREADS) || status=1; \
 	$(LEVEL_MAKE) LEVEL=top THREADS=$(THREADS) final views || exit 1; \
 	$(SIGNOFF) run signoff/fmb_top.toml --out build/signoff/fmb_top -j $(THREADS) || status=1; \
+	$(LEVEL_MAKE) LEVEL=top clock-report || status=1; \
 	THREADS=$(THREADS) scripts/run_checks.sh || status=1; \
 	exit $$status
 

@@ -109,7 +109,7 @@ been made yet, the row says so.
        guides of top-floorplan-01 show 1,063 nets crossing the spine at the
        feeder's height. The congestion map of the routed top is not made yet.
    * - R10
-     - The stated die of 164 x 500 um gave the top's own region 56% or 52.5%
+     - A die of 164 x 500 um gave the top's own region 56% or 52.5%
        instead of the 54% start.
      - moderate
      - The die is derived from measured areas. The tile comes from its cells

@@ -6,9 +6,8 @@ them. Each engine is one ASAP7 hard macro, ``fmb_top``, with one clock,
 ``clk``, at 889 ps (1.125 GHz). Inside it eight hardened tiles (``fmb_tile``)
 stand on both sides of a spine of eleven SRAMs. Three 128-bit valid/ready
 streams on the south edge connect it to the NPU scratchpad, which abuts that
-edge. Every figure below comes from the build that signed both levels off and
-names the run that measured it. The figures will be replaced by those of the
-next build.
+edge. Each figure below names the run that measured it, on the last
+signed-off databases (tile of commit 4cf4a57, top of commit ffd4797).
 
 Views
 -----
@@ -20,7 +19,7 @@ tile's have the same names with ``fmb_tile``.
 =======================================  ===========================================================================
 File                                     Contents
 =======================================  ===========================================================================
-``fmb_top.gds``                          layout with the tiles' own inside, and empty SRAM cells, since the kit
+``fmb_top.gds``                          layout with the tiles' layout inside, and empty SRAM cells, since the kit
                                          ships only their LEF
 ``fmb_top.lef``                          abstract: outline, signal and supply pins, obstructions on M1 to M9 over
                                          the whole core
@@ -340,10 +339,13 @@ What was not checked
 - The SRAMs' layout. Their GDS cells are empty, so DRC and LVS of the engine
   cover everything but the SRAMs themselves.
 - Dynamic IR drop. Only the static drop was analysed.
-- Timing across both levels at once. Flat timing misses input-port hold at
-  FF by 5.5 ps, because it takes the budgets from the mean of every
-  register, the tiles' too, which is 40 ps earlier than the top's own. The
-  top's Liberty uses the top's own mean, as signed off. This stays open.
+- Timing across both levels at once. On the signed-off databases flat timing
+  misses input-port hold at FF by 5.5 ps, because it takes the budgets from
+  the mean of every register, the tiles' too, which lies 18 ps before the
+  top's own mean at FF (scripts/flat_timing.sh). The top's Liberty uses the
+  top's own mean, as signed off. The designed clock trunk puts the tiles'
+  registers at the top's mean to close this, which a routed build has yet to
+  show.
 - Antennas. The kit has no antenna rules.
 - The LEF against the GDS. No tool compares them, and no flow above the
   engine has read its LEF yet.

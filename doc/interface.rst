@@ -48,7 +48,7 @@ out_ready      in         1      south   output beat taken when valid is high
 out_data       out        128    south   output beat
 =============  =========  =====  ======  ================================================
 
-Scan chain ``2t`` and ``2t + 1`` belong to tile ``t`` (t = 0 to 7), and chains
+Scan chains ``2t`` and ``2t + 1`` belong to tile ``t`` (t = 0 to 7), and chains
 16 and 17 to the top's own registers. In the RTL, ``scan_out`` of the top's own
 chains is tied low. The chains are stitched after synthesis, and every
 ``scan_out`` is then the end of its chain ANDed with ``scan_en``. ``scan_in`` is
@@ -119,7 +119,7 @@ integration notes give the arrival at each corner.
 ======================================  ======  =====================================================
 Ports                                   Mode    Budget outside the engine, from the reference edge
 ======================================  ======  =====================================================
-``act_``, ``wgt_``, ``out_`` inputs     func    settle at most 355 ps after it and change no earlier
+``act_``, ``wgt_``, ``out_`` inputs     func    settle at most 355 ps after it and change no earlier than it
 ``act_``, ``wgt_``, ``out_`` outputs    func    settle at least 355 ps before the next one
 ``rst_n``, ``scan_en``, ``scan_in``     func    as the stream inputs
 ``scan_out``, ``stat_``                 func    as the stream outputs

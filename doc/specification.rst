@@ -10,12 +10,8 @@ eight copies of one hardened tile, ``fmb_tile``, under the top level,
 ``fmb_top``, which holds the feeder, the sequencer, the packet decoder, the
 readout and the eleven SRAMs.
 
-Everything that is seen at the top and tile ports (port lists, stream rules,
-packet formats, the activation row layout, output beats, reset timing at the
-ports and the tile port timing) is in the interface specification
-(Nkongsamba-FMB interface). This document explains how the engine works inside
-and why it has the sizes it has. Figures marked as estimates are replaced by
-measured ones as the runs come in.
+What is seen at the top and tile ports is specified in the Nkongsamba-FMB
+interface.
 
 Dataflow
 --------
@@ -294,7 +290,7 @@ The decoder takes a scale word at most every fourth cycle, since the scale
 table is written one entry a cycle. The scale packet of a full layer (40 words)
 therefore takes about 160 cycles.
 
-An earlier plan had one merged read bus in each SRAM column. In the sustained
+A single merged read bus in each SRAM column would not serve. In the sustained
 workload the east column then had to deliver an expansion-weight word every
 cycle and a projection word in 64 of every 288 cycles, which stretches a pass
 to 352 cycles (82% of peak). In the west column the row reads and the drain's
@@ -367,7 +363,8 @@ the 387 trunk nets.
 The count assumes that each column's read data is merged on its own side of
 the feeder. The feeder takes all four banks' read data, so if the placer puts
 the bank selects at the feeder, another 232 nets cross the cut (944 in the
-channel). The top's global route decides this, and it has not been run yet.
+channel). The top's global route of top-route-01 carried it with no overflow
+(M3 41%, M5 46%, M7 34%).
 
 Die
 ~~~
@@ -376,7 +373,7 @@ The die is derived from the measured areas after synthesis. The formulas use
 the tile's width w and height h, the top's own cell area A_top (flops counted
 as scan flops), the SRAM area A_sram = 12,991 um2, the central channel c, the
 access strip a = 1.08 um, the channel between tiles g and the core margin
-m = 0.54 um. The measured column comes from the flow's top floorplan stage,
+m = 0.54 um. The table's last column comes from the flow's top floorplan stage,
 which computes it on every run, with the tile of tile-place-03 and the first
 top netlist.
 
@@ -485,10 +482,11 @@ branch is brought to the target by the timer's arrivals on the built trees.
   the tap and the root bring the group's mean within half a stage (about
   15 ps) of the target.
 - Clock gates. Each gate is placed at the centroid of the registers that it
-  drives, and the builder makes its tree. The gate's clock pin then goes on
-  the net within 60 um (trunk, group stages or the group's tree) at which
-  the gate's own delay, cell and tree, brings its registers nearest the
-  target. Gated branches therefore no longer spread the registers.
+  drives, and the builder makes its tree. The gate's own delay is that of
+  the cell and its tree. Its clock pin goes on the net within 60 um of the
+  trunk, the group's stages or the group's tree at which that delay brings
+  its registers nearest the target, so gated branches no longer spread the
+  registers.
 - SRAMs. An SRAM has no tree of its own. Its target is the mean clock arrival
   of the registers that drive its inputs and take its outputs, which the
   timer finds from the paths into and out of it. Its branch goes on the net
@@ -527,8 +525,8 @@ picosecond less in the tile is a picosecond less that the top's register
 groups need in stages, and less clock path that is not common to a tile and
 the top.
 
-Figures
-~~~~~~~
+Measured arrivals at the tree stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The tree stage of top-cts-02, on the tile of the previous build, gave these
 arrivals, midway between early and late. The tiles' registers are their
@@ -590,7 +588,7 @@ shift    10 ns       ``scan_en`` high, chains shift one bit a cycle
 
 Every flop is a scan flop. Each tile has two chains and the top two more,
 which the top brings out to the west edge, 18 chains in all. A chain holds at
-most about 2,000 flops. The placed tile of tile-place-03 has 2,565 flops in
+most 2,000 flops. The placed tile of tile-place-03 has 2,565 flops in
 chains of 1,283 and 1,282. The top's own 2,815 flops form two chains of
 about 1,410. At the west pins each ``scan_out`` passes an AND gate with
 ``scan_en``, so in functional operation the ports are constant and the long

@@ -1,13 +1,12 @@
-# Views of a level: Liberty and SPEF at one corner a session, LEF and netlists once
-# They come from the routed database with its extracted parasitics once it exists, else from
-# the placed one. The SDC is read without its driving cells (::abstract_views), because
-# write_timing_model would count the clock port's driver into every arc.
+# Views of a level, one corner a session
 source flow/common.tcl
 set source $::env(ABSTRACT_SOURCE)
 load_design $::build_dir/$source.odb
 set views $::build_dir/abstract
 file mkdir $views
 
+# write_timing_model would count the clock port's driver into every arc, so the SDC is read
+# without its driving cells.
 set ::abstract_views 1
 if {$source eq "6_final"} {
     set ::clock_tree_built 1

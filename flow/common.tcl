@@ -8,8 +8,6 @@ set ::threads $::env(THREADS)
 set ::corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 set ::site asap7sc7p5t
 set ::tap_cell TAPCELL_ASAP7_75t_L
-set ::sram_lefs [lsearch -all -inline -not $::env(MACRO_LEFS) */fmb_tile.lef]
-set ::tile_lef [lsearch -inline $::env(MACRO_LEFS) */fmb_tile.lef]
 set ::place_density 0.60
 set ::min_route_layer M2
 set ::max_route_layer [expr {$::level eq "tile" ? "M6" : "M7"}]
@@ -19,7 +17,7 @@ set_thread_count $::threads
 # The kit's Liberty has timing groups on output pins, which OpenSTA warns about and skips.
 suppress_message STA 1212
 
-# Liberty of one corner: cells in LVT and SLVT, SRAMs (typical view only) and the tile's view
+# Liberty of one corner
 proc read_libraries {corner} {
     set cells [dict get {SS PLACE_LIBS TT TYPICAL_LIBS FF FAST_LIBS} $corner]
     foreach lib $::env($cells) {
@@ -30,7 +28,7 @@ proc read_libraries {corner} {
     }
 }
 
-# The previous stage's database, or the netlist for the floorplan
+# Design of a stage
 proc load_design {input} {
     if {[file extension $input] eq ".v"} {
         read_lef $::env(TECH_LEF)
@@ -47,7 +45,7 @@ proc load_design {input} {
     source $::platform_dir/setRC.tcl
 }
 
-# An SDC whose every name must match: any warning while it is read stops the stage
+# Strict SDC read
 proc read_constraints {sdc} {
     sta::redirect_string_begin
     set failed [catch {read_sdc $sdc} message]
@@ -61,7 +59,7 @@ proc read_constraints {sdc} {
     }
 }
 
-# Every endpoint constrained, every input delayed, no loop or unclocked register
+# Constraint check
 proc check_constraints {} {
     sta::redirect_string_begin
     check_setup -verbose
@@ -85,15 +83,14 @@ proc free_scan_enable {} {
     }
 }
 
-# The enable switches only while shifting, where the shift mode's 10 ns period leaves it
-# 4 ns after the top's 6 ns. Timed at 889 ps, its fanout drew a chain of setup buffers in
-# every repair stage, so the repair sessions drop its setup check. Its hold check stays, and
-# sign-off times it in the shift mode.
+# The enable switches only while shifting, where the shift SDC gives it 6 ns of the 10 ns
+# period. Timed at 889 ps, its fanout drew a chain of setup buffers in every repair stage, so
+# the flow's sessions drop its setup check. Its hold check stays.
 proc relax_scan_enable {} {
     set_false_path -setup -from [get_ports scan_en]
 }
 
-# Supplies of every instance, repair's new cells too, by the rules the grid stage stored
+# Supply connections
 proc connect_supplies {} {
     global_connect
     set unconnected {}

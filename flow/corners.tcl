@@ -24,8 +24,7 @@ proc corner_slack {corner side} {
     return [sta::format_time [[lindex $paths 0] slack] 1]
 }
 
-# Routing layers of the tile: signals on M2 to M6, the clock kept off M2 and M3 where the
-# cells' own pins crowd
+# Routing layers, with the clock off M2 and M3 where the cells' pins crowd
 proc set_layers {} {
     set_routing_layers -signal $::min_route_layer-$::max_route_layer -clock M4-$::max_route_layer
 }
@@ -41,9 +40,9 @@ proc derate_routing_layers {} {
     set_global_routing_layer_adjustment M5-M6 0.15
 }
 
-
 # Clock arrival at each macro's clock pin, in ps, for every corner loaded
 proc report_macro_clocks {} {
+    # forces a timing update before arrivals are read
     sta::worst_slack_cmd max
     foreach inst [[ord::get_db_block] getInsts] {
         if {![[$inst getMaster] isBlock]} continue

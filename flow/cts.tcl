@@ -12,9 +12,7 @@ set_layers
 # figure (51 ohm/um) is three times M5's and overstates the insertion delay.
 set_wire_rc -clock -layer M5
 
-# A level's own clock structure, else the builder's tree of LVT buffers
-# The clock gates stay where placement put them. The builder clusters the flops behind each
-# gate and balances the gated branches against the free ones.
+# The level's own clock structure, else the builder's tree of LVT buffers
 if {![hook clock]} {
     clock_tree_synthesis \
         -root_buf BUFx12_ASAP7_75t_L \
@@ -35,8 +33,8 @@ free_scan_enable
 relax_scan_enable
 
 # Setup, then hold with margin
-# The tile keeps 10 ps of hold margin at FF, because flat timing at the top reads hold
-# inside a tile 4 to 6 ps worse than the tile alone.
+# Both levels keep 10 ps of hold margin at FF here. In the tile it covers flat timing at the
+# top, which reads hold inside a tile 4 to 6 ps worse than the tile alone.
 report_worst_slack -max
 report_worst_slack -min
 set max_utilization [repair_utilization]

@@ -1,7 +1,4 @@
-# Timing ECO on the routed level, judged on extracted parasitics
-# When setup, the hold floor, a slew or capacitance limit or the clock pins' slew limit is
-# missed, the resizer repairs, the new and resized cells are legalised around the routed
-# ones, and the nets of those cells are routed again.
+# Timing ECO on the extracted routed level
 source flow/common.tcl
 source flow/corners.tcl
 source flow/eco_procs.tcl
@@ -70,10 +67,8 @@ if {$setup < $setup_floor || $hold < $hold_floor || $electrical || [llength $clo
     connect_supplies
 
     # Routing again only what changed
-    # Routed again from scratch, every wire of the top moved: the clock's leaf wires to the
-    # SRAMs changed their arrival by up to 32 ps at FF, and hold at the SRAMs' write data fell
-    # from the +10 ps repaired here to -21.9 ps. Now only the nets of new, resized or moved
-    # cells lose their wires; the router leaves routed nets alone in its first passes.
+    # Only the nets of new, resized or moved cells lose their wires. A full reroute moved every
+    # wire of the top and cost 32 ps of hold at the SRAMs' write data (runs/top-eco-01.rst).
     set cut {}
     foreach inst $changed {
         foreach iterm [$inst getITerms] {

@@ -13,10 +13,8 @@ proc load_routed {name} {
 }
 
 # Register clock pins whose slew at SS is over the limit, worst first
-# Sign-off holds the registers' clock pins to 60 ps at TT; SS is slower, so a pin within the
-# limit at SS is within it at TT. The tiles' and SRAMs' clock pins are left out, as sign-off
-# leaves them out: their views are characterised over the slew they get, and the macro tree's
-# balance stays as the tree builder made it.
+# Sign-off holds register clock pins to 60 ps at TT, and SS is slower. Macro clock pins are
+# left out, as sign-off leaves them out.
 proc slow_clock_pins {limit_ps} {
     set slow {}
     foreach pin [all_registers -clock_pins] {

@@ -1,9 +1,6 @@
 # Threshold-voltage swap on the paths that still miss setup after the ECO
-# The ECO's repair judges the nets that it changes without their wires, and routed again they
-# can come out slower than it counted. Here every LVT logic cell on a path under the setup
-# margin at SS becomes the SLVT cell of the same footprint and pins, so no wire changes and
-# the level needs no routing. A cell whose output has less than the hold guard at FF keeps
-# its LVT cell. The passes stop when no path is under the margin or nothing is left to swap.
+# Only cells of the same footprint and pins are swapped, so no wire changes. A cell whose
+# output has less than the hold guard at FF keeps its LVT cell.
 source flow/common.tcl
 source flow/corners.tcl
 source flow/eco_procs.tcl

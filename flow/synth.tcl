@@ -43,8 +43,7 @@ opt
 setundef -zero
 
 # logic, mapped for minimum delay
-# ABC gets no delay target. The script's -D would be substituted only into Yosys's own scripts,
-# never into one read from a file.
+# ABC gets no delay target, because Yosys fills a delay target only into its built-in scripts.
 set constraints [file join $out_dir abc.constr]
 set handle [open $constraints w]
 puts $handle "set_driving_cell BUFx2_ASAP7_75t_L"

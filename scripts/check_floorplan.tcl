@@ -205,14 +205,14 @@ if {[catch {
   set srams [lmap inst $macros {expr {[[$inst getMaster] getName] ne "fmb_tile" ? $inst : [continue]}}]
   puts "$path ($level)"
 
-  # Targets of the specification
+  # Targets
   set start_target [dict get {tile 58.0 top 54.0} $level]
   set start_tolerance 1.0
   set channel_limit 10.0
   set chain_limit 2000
   set signal_layer_limit [dict get {tile M6 top M7} $level]
 
-  # Channels between stacked tiles, upside down where two tiles overlap
+  # Channels between stacked tiles, a channel of negative height where two tiles overlap
   set channels {}
   foreach tile $tiles {
     lassign [box [$tile getBBox]] x1 y1 x2 y2

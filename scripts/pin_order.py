@@ -5,9 +5,22 @@ import re
 import sys
 from pathlib import Path
 
-EXP_PES = 13
-SCAN_CHAINS = 18
-TILE_CHAINS = 2
+
+
+def rtl_parameters(path=Path(__file__).resolve().parent.parent / "rtl" / "fmb_params.vh"):
+    values = {}
+    for name, expression in re.findall(r"localparam\s+integer\s+(\w+)\s*=\s*([^;]+);", path.read_text()):
+        values[name] = eval(expression, {}, dict(values))
+    for name in ("EXP_PES", "TILE_CHAINS", "SCAN_CHAINS"):
+        if name not in values:
+            sys.exit(f"{path} has no {name}")
+    return values
+
+
+PARAMETERS = rtl_parameters()
+EXP_PES = PARAMETERS["EXP_PES"]
+SCAN_CHAINS = PARAMETERS["SCAN_CHAINS"]
+TILE_CHAINS = PARAMETERS["TILE_CHAINS"]
 SOUTH_PITCH_UM = 0.384
 
 
@@ -41,7 +54,7 @@ def tile_west():
             + ["ex_valid", "ex_first", "ex_last"] + bus("ex_act", 8) + bus("ex_weight", 8 * EXP_PES))
 
 
-# Edges, layers and supplies that the interface and the specification give
+# Edges, layers and supplies
 LEVELS = {
     "fmb_top": {"edges": {"south": ("M5", top_south(), SOUTH_PITCH_UM), "west": ("M4", top_west(), None)},
                 "supply": "M9"},

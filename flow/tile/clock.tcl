@@ -34,14 +34,14 @@ proc reconnect {iterms net} {
 
 # Mean location of the pins' instances, in microns
 proc centroid {iterms} {
-    set xs 0.0
-    set ys 0.0
+    set sum_x 0.0
+    set sum_y 0.0
     foreach iterm $iterms {
         lassign [[$iterm getInst] getLocation] x y
-        set xs [expr {$xs + [microns $x]}]
-        set ys [expr {$ys + [microns $y]}]
+        set sum_x [expr {$sum_x + [microns $x]}]
+        set sum_y [expr {$sum_y + [microns $y]}]
     }
-    return [list [expr {$xs / [llength $iterms]}] [expr {$ys / [llength $iterms]}]]
+    return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
 }
 
 # Pins in the given number of parts of near-equal count, each cut made across the longer
@@ -186,9 +186,9 @@ proc choose_size {inst sizes slew_limit} {
 # estimated again before each level. Slew at the sinks is held to 40 ps at SS, well inside
 # sign-off's 60 ps at TT.
 set slew_limit 40.0
-foreach level {{clock_leaf_* clock_free_leaf_*} clock_stand_in_* clock_branch_* clock_root_*} {
+foreach depth {{clock_leaf_* clock_free_leaf_*} clock_stand_in_* clock_branch_* clock_root_*} {
     estimate_parasitics -placement
-    foreach pattern $level {
+    foreach pattern $depth {
         foreach inst [buffers_named $pattern] {
             choose_size $inst $buffer_sizes $slew_limit
         }

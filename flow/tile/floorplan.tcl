@@ -34,6 +34,3 @@ puts [format "tile cells %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
 initialize_floorplan -site $::site \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin_west $margin_ns [expr {$margin_west + $core_width}] [expr {$margin_ns + $core_height}]]
-
-# Densest spreading that still leaves the rows room for repair and the clock tree
-set ::place_density 0.68

@@ -153,6 +153,8 @@ proc nearest_tap {y} {
 set branches {}
 foreach iterm [concat $tiles $srams] {
     lassign [pin_xy $iterm] x y
+    # A location is a cell's lower-left corner, and a BUFx12 is 0.9 um wide, so both branches
+    # sit about 1 um inside their column's edge.
     set x [expr {$x < $channel_x ? $west_edge + 1.0 : $east_edge - 2.0}]
     set name clock_[string map {\\ "" [ "" ] "" . _} [[$iterm getInst] getName]]
     if {$iterm in $tiles} {
@@ -222,28 +224,32 @@ proc clock_drivers {x y reach pattern} {
         if {![regexp $pattern [$inst getName]]} {
             continue
         }
-        lassign [$inst getLocation] ix iy
-        if {abs([microns $ix] - $x) + abs([microns $iy] - $y) <= $reach} {
+        lassign [$inst getLocation] inst_x inst_y
+        if {abs([microns $inst_x] - $x) + abs([microns $inst_y] - $y) <= $reach} {
             lappend found $inst
         }
     }
     return $found
 }
 
-# The wire from a new driver is estimated from its length on M5, the clock layer of the estimate.
+# The wire from a new driver is estimated from its length on M5, the clock layer of the
+# estimate (kohm and fF per um), into a 2 fF load.
 proc attach {input own target reach pattern} {
+    set resistance 0.0193
+    set capacitance 0.1716
+    set load 2.0
     lassign [pin_xy $input] x y
     set best ""
-    set best_error 1e9
+    set best_miss 1e9
     foreach driver [clock_drivers $x $y $reach $pattern] {
-        lassign [$driver getLocation] dx dy
-        set length [expr {abs([microns $dx] - $x) + abs([microns $dy] - $y)}]
-        set wire [expr {0.5 * 0.0193 * 0.1716 * $length * $length + 0.0193 * $length * 2.0}]
+        lassign [$driver getLocation] driver_x driver_y
+        set length [expr {abs([microns $driver_x] - $x) + abs([microns $driver_y] - $y)}]
+        set wire [expr {$resistance * $length * (0.5 * $capacitance * $length + $load)}]
         set time [expr {[arrival [$driver getName]/Y] + $wire + $own}]
-        set error [expr {abs($time - $target)}]
-        if {$error < $best_error} {
+        set miss [expr {abs($time - $target)}]
+        if {$miss < $best_miss} {
             set best $driver
-            set best_error $error
+            set best_miss $miss
             set best_time $time
         }
     }
@@ -258,6 +264,7 @@ proc attach {input own target reach pattern} {
 proc add_stages {name input sinks target} {
     set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
     lassign [pin_xy $input] x y
+    # The first guess is one BUFx12 stage at SS. Six stages is the most that any branch needs.
     set stages 0
     set stage_delay 30.0
     while {$stages < 6} {
@@ -311,11 +318,11 @@ dict for {key sinks} $groups {
 }
 
 # Gates
-set tree_nodes {^clock_(root|trunk|centre|south|north|tap|band|group)|^clkbuf_.*clock_group}
+set tree_nodes {^clock_(root|trunk|centre|south|north|tap|group)|^clkbuf_.*clock_group}
 dict for {iterm sinks} $gated {
     set own [expr {[mean_arrival $sinks] - [arrival [iterm_name $iterm]]}]
-    lassign [attach $iterm $own $target 60 $tree_nodes] driver error
-    puts [format "%s: %.1f ps below its pin, on %s (%+.1f ps)" [[$iterm getInst] getName] $own $driver $error]
+    lassign [attach $iterm $own $target 60 $tree_nodes] driver miss
+    puts [format "%s: %.1f ps below its pin, on %s (%+.1f ps)" [[$iterm getInst] getName] $own $driver $miss]
 }
 estimate_parasitics -placement
 
@@ -351,7 +358,7 @@ foreach iterm $srams {
     set branch [dict get $branches $iterm]
     set input [[$block findInst $branch] findITerm A]
     set own [expr {[arrival [iterm_name $iterm]] - [arrival [iterm_name $input]]}]
-    lassign [attach $input $own $sram_target 80 $tree_nodes] driver error
+    lassign [attach $input $own $sram_target 80 $tree_nodes] driver miss
     estimate_parasitics -placement
     set stages [add_stages $branch $input [list $iterm] $sram_target]
     puts [format "%s: %.1f ps against %.1f ps, the mean of %d registers, on %s and %d stages" \

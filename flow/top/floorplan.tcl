@@ -181,7 +181,7 @@ set sram_grid [ord::dbu_to_microns $sram_grid_dbu]
 # Two tiles of a column stand at least 2.16 um apart, so that the rows cut
 # around them leave nothing between. The stack must also hold the taller
 # SRAM column with one SRAM grid step under, between and over its SRAMs;
-# the channels open up to the specification's 10 um for that.
+# the channels open up to at most 10 um for that.
 set sram_gap [expr {ceil(2.16 / $sram_grid - 1e-9) * $sram_grid}]
 set column_height [expr {max($west_height + ($west_count + 1) * $sram_gap, $east_height + ($east_count + 1) * $sram_gap)}]
 set tile_pitch [expr {ceil(($tile_height + 2.16) / $tile_grid - 1e-9) * $tile_grid}]

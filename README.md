@@ -9,7 +9,7 @@ expansion PEs and 8 projection PEs each) under a top (`fmb_top`) that holds
 the stream ports, the packet decoder, the feeder and sequencer, the readout
 and eleven SRAMs. Three 128-bit valid/ready streams on the south edge carry
 activation rows, packets of configuration, scales and weights, and output
-beats. The plan is in `doc/specification.rst` and every port is specified in
+beats. The design is described in `doc/specification.rst` and every port in
 `doc/interface.rst`.
 
 <img src="runs/fmb_top_routed.png" width="260" alt="routed top: eight tiles beside the SRAM spine">
@@ -34,8 +34,8 @@ since, so those databases no longer come from the scripts as they stand:
 - The tile's tree is its own, four cells deep, with a mean insertion of
   150 ps at SS on the placement estimate against the builder's 205 ps
   (runs/tile-cts-02.rst).
-- The flow was cleaned up: the ABC script lost its `{D}` tokens with
-  byte-identical netlists (runs/synth-abc-01.rst), the ECO and swap stages
+- The `{D}` tokens were removed from the ABC script, and both netlists
+  stayed byte-identical (runs/synth-abc-01.rst). The ECO and swap stages
   share one opening procedure, the ECO no longer counts the locked well taps
   and sets its layers once, and the placement stages drop `scan_en`'s setup
   check as the later stages did.
@@ -44,23 +44,23 @@ since, so those databases no longer come from the scripts as they stand:
   checked against the interface (runs/views-check-01.rst). The integration
   notes are in `doc/integration.rst`.
 
-A clean build of both levels from these scripts (`make signoff THREADS=8`
-from a fresh clone) had been started and had not finished when this README
-was written, so neither level is signed off from the committed scripts yet.
+Neither level has yet been signed off from the committed scripts. A clean
+build of both (`make signoff THREADS=8` from a fresh clone) is the next run,
+and runs/clean-build-01.rst records how far it has come.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput, sustained workload | at least 95% of peak MACs | 97.18% (93,379 cycles) | bench `+test=workload`, runs/top-signoff-02.rst |
 | Bench, bit-exact against the model | every run | 9 of 9 runs pass, on RTL and on both levels' netlists (gatesim) | same |
-| Mutants, coverage | 85% of 30, 70% of 20 in control; 90% of lines and branches | pass; top 100% of lines, 99.65% of branches | same |
-| Tile size | 26,000 cells planned | 26,538 at synthesis, EXP_PES 13 | runs/tile-place-03.rst |
+| Mutants, coverage | 26 of 30 mutants caught, and 14 of 20 in control logic; 90% of lines and branches | pass; top 100% of lines, 99.65% of branches | same |
+| Tile size | 26,000 cells estimated | 26,538 at synthesis, EXP_PES 13 | runs/tile-place-03.rst |
 | Tile setup at SS / hold at FF, routed | met | +39.5 ps / +9.2 ps after the hold ECO, both modes | runs/tile-signoff-01.rst |
 | Tile detailed route, DRC, LVS | no violation | 0, clean, clean | runs/tile-signoff-01.rst |
 | Tile SLVT share | at most 32% | 0.74% routed | runs/tile-route-01.rst |
 | Tile utilization | 58% at start | 57.9% start, 64.1% routed | runs/tile-route-01.rst |
 | Tile clock | skew, insertion | 24.0 ps skew, 190.7 ps mean insertion at SS | runs/tile-route-01.rst |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, recorded in runs/signoff.csv | runs/tile-signoff-01.rst |
-| Top size | 15,000 cells planned | 21,622 at synthesis | runs/top-place-04.rst |
+| Top size | 15,000 cells estimated | 21,622 at synthesis | runs/top-place-04.rst |
 | Top setup at SS, placed | WNS no worse than -45 ps | +21.3 ps | runs/top-place-05.rst |
 | Top setup at SS / hold at FF, routed | met | +8.8 ps / +6.6 ps, both modes (before the ECO -12.6 ps / -8.2 ps) | runs/top-signoff-02.rst, runs/top-swap-01.rst |
 | Top slew | at most 320 ps on nets, 60 ps at clock pins | all nets within; 49.6 ps at the worst clock pin at TT | runs/top-signoff-02.rst |
@@ -106,8 +106,8 @@ Open:
   stage, and its hold at the SRAMs' inputs (-14.4 ps at FF after global
   routing, runs/top-cts-02.rst).
 - The tile's own tree holds +4.9 ps of hold after global routing, against
-  +8.3 ps with the builder's, and its registers spread by 37 ps; the ECO's
-  10 ps hold floor repairs it, and the routed clock slews are not known yet
+  +8.3 ps with the builder's, and its registers spread by 37 ps. The ECO's
+  10 ps hold floor repairs it. The routed clock slews are not known yet
   (runs/tile-cts-02.rst).
 - The top's functional SDC keeps one exception, the setup of `scan_in`,
   whose structure `scripts/check_scan_ports.tcl` proves on each level.
@@ -151,12 +151,13 @@ project's own checks (`scripts/run_checks.sh`, summary in
 | `make scan-sim` | shifts a pattern through every chain of the routed netlist |
 | `make abstract` | the level's LEF and Liberty (SS, TT, FF), which the top reads for the tile |
 | `make checks` | the project's own checks on both routed levels |
+| `make clock-report LEVEL=top` | the top's clock arrivals at SS and FF: tiles, registers, SRAMs, the worst tile port paths, hold and clock buffers, clock power |
 
 `make eco ECO_HOLD_PS=... ECO_SETUP_PS=...` sets the floors below which the ECO
 stage repairs and routes the changed nets again (tile 10 ps of hold, top 0 ps,
 setup 0 ps). `make swap SWAP_MARGIN_PS=8 SWAP_HOLD_PS=15` turns LVT logic cells
 on the paths under the margin at SS into SLVT cells of the same footprint,
-keeping cells with less hold slack than the guard at FF; it changes no wire.
+keeping cells with less hold slack than the guard at FF. No wire is changed.
 `build/` is a link to a folder outside the checkout. Every stage saves a
 database and reruns only when the content of its inputs changes.
 
@@ -169,8 +170,8 @@ database and reruns only when the content of its inputs changes.
 | `model/` | the bit-exact reference model and the case generator |
 | `tests/cases/` | generated bench inputs and expected outputs |
 | `constraints/` | SDCs for modes `func` and `shift` at each level |
-| `flow/` | Yosys and OpenROAD scripts, one per stage; `flow/tile/` and `flow/top/` hold each level's floorplan, pins and grid |
-| `scripts/` | the project's own checks: floorplan, SLVT share, scan ports, scan shift, flat timing, four-state reset, and `run_checks.sh`, which runs them all |
+| `flow/` | Yosys and OpenROAD scripts, one per stage. `flow/tile/` and `flow/top/` hold each level's floorplan, pins, grid and clock structure |
+| `scripts/` | the project's own checks (floorplan, SLVT share, scan ports, scan shift, flat timing, four-state reset, Liberty against routed timing, pin order), `run_checks.sh`, which runs the checks on both routed levels, `clock_report.sh` for the top's clock arrivals, and the layout pictures |
 | `signoff/` | sign-off configurations, the specification's locked limits, the top's bump feed points (generated by `flow/top/pdn.tcl`) and the pending list |
-| `doc/` | specification, interface, design review table |
+| `doc/` | specification, interface, integration notes, design review table |
 | `runs/` | the runs table and records of the runs that decided something |
