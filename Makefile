@@ -101,7 +101,8 @@ HOOK_STAGES := floorplan pins macros pdn place stitch clock
 HOOK_SUPPORT := $(filter-out $(foreach stage,$(HOOK_STAGES),$(HOOK_DIR)/$(stage).tcl),$(wildcard $(HOOK_DIR)/*.tcl))
 hook = $(wildcard $(HOOK_DIR)/$(1).tcl) $(HOOK_SUPPORT)
 
-COMMON := flow/common.tcl $(FUNC_SDC) /opt/signoff/sdc.tcl $(MACRO_LEFS) $(MACRO_LIBS)
+COMMON := flow/common.tcl $(FUNC_SDC) $(wildcard constraints/$(DESIGN)_reference.tcl) /opt/signoff/sdc.tcl \
+	$(MACRO_LEFS) $(MACRO_LIBS)
 SETTINGS := $(DESIGN) $(VT_PLACE) $(DONT_USE) $(CLOCK_PERIOD_PS)
 
 .PHONY: clock-report synth floorplan pins macros pdn scan gpl resize place cts grt route eco swap final gds scan-sim views abstract model signoff checks clean ci FORCE
@@ -317,7 +318,8 @@ OWN_VIEWS := $(BUILD)/abstract
 ABSTRACT_SOURCE := $(if $(wildcard $(BUILD)/6_final.odb),6_final,3_3_place)
 ABSTRACT_INPUT := $(if $(filter 3_3_place,$(ABSTRACT_SOURCE)),$(BUILD)/3_3_place.odb)
 
-$(HASH)/abstract.sha: FORCE $(ABSTRACT_INPUT) flow/abstract.tcl flow/common.tcl $(FUNC_SDC) $(MACRO_LEFS) $(MACRO_LIBS)
+$(HASH)/abstract.sha: FORCE $(ABSTRACT_INPUT) flow/abstract.tcl flow/common.tcl $(FUNC_SDC) \
+		$(wildcard constraints/$(DESIGN)_reference.tcl) $(MACRO_LEFS) $(MACRO_LIBS)
 	$(call hash_recipe,$(if $(ABSTRACT_INPUT),,$(BUILD)/6_final.odb),$(SETTINGS) $(ABSTRACT_CORNERS) $(ABSTRACT_SOURCE))
 $(OWN_VIEWS)/$(DESIGN).lef: $(HASH)/abstract.sha $(PLACE_LIBS) $(FAST_LIBS) $(TYPICAL_LIBS)
 	@mkdir -p $(OWN_VIEWS) $(LOGS)
@@ -351,7 +353,7 @@ views: $(BUILD)/6_final.gds $(BUILD)/6_final.spef
 	cp $(BUILD)/6_final.gds $(VIEWS)/$(DESIGN).gds
 	cp $(OWN_VIEWS)/$(DESIGN).lef $(OWN_VIEWS)/$(DESIGN).v $(OWN_VIEWS)/$(DESIGN)_pg.v $(VIEWS)/
 	cp $(foreach corner,$(ABSTRACT_CORNERS),$(OWN_VIEWS)/$(DESIGN)_$(corner).lib $(OWN_VIEWS)/$(DESIGN)_$(corner).spef) $(VIEWS)/
-	cp $(FUNC_SDC) $(SHIFT_SDC) $(VIEWS)/
+	cp $(FUNC_SDC) $(SHIFT_SDC) $(wildcard constraints/$(DESIGN)_reference.tcl) $(VIEWS)/
 	@for corner in $(ABSTRACT_CORNERS); do \
 		CORNER=$$corner $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) scripts/liberty_check.tcl 2>&1 \
 			| tee $(LOGS)/liberty_check_$$corner.log || exit 1; \

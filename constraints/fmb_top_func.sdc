@@ -1,5 +1,6 @@
 # Engine top level, functional mode (ps, fF)
 source /opt/signoff/sdc.tcl
+source constraints/fmb_top_reference.tcl
 
 # clk
 create_clock -name clk -period 889 [get_ports clk]
@@ -26,7 +27,7 @@ if {!([info exists ::abstract_views] && $::abstract_views)} {
 set_load 10 [all_outputs]
 
 # Scratchpad streams, south edge
-set outside [at_mean_arrival clk]
+set outside [port_reference clk]
 set stream_inputs [get_ports {act_valid act_data[*] wgt_valid wgt_data[*] out_ready}]
 set stream_outputs [get_ports {act_ready wgt_ready out_valid out_data[*]}]
 set_input_delay {*}$outside -max 355 $stream_inputs

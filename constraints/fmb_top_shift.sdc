@@ -1,5 +1,6 @@
 # Engine top level, scan shift (ps, fF)
 source /opt/signoff/sdc.tcl
+source constraints/fmb_top_reference.tcl
 
 # clk
 create_clock -name clk -period 10000 [get_ports clk]
@@ -26,7 +27,7 @@ if {!([info exists ::abstract_views] && $::abstract_views)} {
 set_load 10 [all_outputs]
 
 # Every port, 40% of the period outside as in the functional mode
-set outside [at_mean_arrival clk]
+set outside [port_reference clk]
 set inputs [all_inputs -no_clocks]
 set outputs [all_outputs]
 set_input_delay {*}$outside -max 4000 $inputs

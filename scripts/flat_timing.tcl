@@ -92,12 +92,16 @@ for {set index 0} {$index < $tiles} {incr index} {
 if {[setting CLOCK_TREE 1]} {
     set ::clock_tree_built 1
 }
+set ::tile_instances {}
+for {set index 0} {$index < $tiles} {incr index} {
+    lappend ::tile_instances u_tile$index
+}
 quiet "reading $sdc" { read_sdc $sdc }
 
 # Port budgets' reference
-# The stream budgets count from the mean clock arrival at the top's own registers. Read flat,
-# the SDC takes the mean over the tiles' registers too, so the two must agree for the flat run
-# to time the ports as the top does.
+# The SDC takes the top register nearest the top's own mean as the stream budgets' reference,
+# because the tiles are named in ::tile_instances. Its arrival must lie at that mean, and the
+# tiles' registers are reported against it.
 proc mean_register_arrival {pattern exclude} {
     set total 0.0
     set count 0
@@ -119,8 +123,16 @@ proc mean_register_arrival {pattern exclude} {
 set reference_limit 5.0
 lassign [mean_register_arrival u_tile* 1] top_mean top_count
 lassign [mean_register_arrival u_tile* 0] tile_mean tile_count
-set flat_mean [expr {($top_mean * $top_count + $tile_mean * $tile_count) / ($top_count + $tile_count)}]
-set offset [expr {$flat_mean - $top_mean}]
+if {[setting CLOCK_TREE 1]} {
+    if {![info exists ::port_reference_arrival]} {
+        fail "the SDC set no reference register for the port budgets"
+    }
+    lassign $::port_reference_arrival reference_pin reference_arrival
+} else {
+    set reference_pin "the ideal clock"
+    set reference_arrival $top_mean
+}
+set offset [expr {$reference_arrival - $top_mean}]
 
 # Every driver with a load needs parasitics, in full
 sta::redirect_string_begin
@@ -146,7 +158,7 @@ if {$partial} {
     lappend problems "$partial drivers have parasitics that miss some of their loads"
 }
 if {abs($offset) > $reference_limit} {
-    lappend problems [format "the budgets count from all registers' mean, %.1f ps off the top's own" $offset]
+    lappend problems [format "the budgets count from %s, %.1f ps off the top's own registers' mean" $reference_pin $offset]
 }
 if {[llength $problems]} {
     puts [join [lrange [split [string trim $annotation] \n] 0 30] \n]
@@ -165,8 +177,8 @@ set handle [open $report w]
 puts $handle "mode $mode\ncorner $corner\ncheck $check"
 puts $handle "netlists $top_netlist $tile_netlist\nparasitics $top_spef $tile_spef"
 puts $handle "instances $cells\n${check}_wns_ps $worst_ps\n${check}_tns_ps $total_ps"
-puts $handle [format "top_register_mean_ps %.1f (%d registers)\ntile_register_mean_ps %.1f (%d registers)\nreference_offset_ps %.1f" \
-    $top_mean $top_count $tile_mean $tile_count $offset]
+puts $handle [format "top_register_mean_ps %.1f (%d registers)\ntile_register_mean_ps %.1f (%d registers, %+.1f ps)\nreference %s at %.1f ps (%+.1f ps)" \
+    $top_mean $top_count $tile_mean $tile_count [expr {$tile_mean - $top_mean}] $reference_pin $reference_arrival $offset]
 foreach problem $problems {
     puts $handle "problem $problem"
 }
