@@ -3,7 +3,9 @@ Nkongsamba-FMB design review
 
 Each row is a fault that a review of the plan showed with a concrete case,
 together with its fix and the test or run that covers it. Rows R1 to R10 come
-from the review of the first plan and rows S1 to S3 from the second review.
+from the review of the first plan, rows S1 to S3 from the second, and rows
+C1 to C15 from the review of the designed clock structure (specification,
+section Clocking).
 Bench runs are named by their plusargs, as in the Nkongsamba-FMB
 specification (section Reference model and test cases), and all of them pass
 in sign-off's bench check at EXP_PES = 13. Where the covering run has not
@@ -158,3 +160,127 @@ been made yet, the row says so.
        first, and after the scales and projection weights), and scales and
        projection weights in run and in tail, each followed by a layer that
        must come out bit-exact.
+   * - C1
+     - The flat check required the mean of all registers to lie within 5 ps
+       of the top's own mean. The tiles hold 88% of the registers, and a
+       balance made at SS leaves the tiles' registers 30 ps earlier against
+       the top's at FF (top's tree 0.651 of its SS delay at FF, the tile's
+       0.497), so the rule could not pass at both corners.
+     - serious
+     - The flat run now counts the budgets from the same registers as the
+       top: the top's SDC takes its reference from ``port_reference``, which
+       in a flat session picks the top register nearest the top's own mean.
+       The flat check holds that reference within 5 ps of the mean and
+       reports the tiles' offset.
+     - ``scripts/flat_timing.sh`` on the signed-off databases: reference
+       0.1 ps off the top's mean at FF, tiles 20.5 ps early, func FF hold
+       +1.5 ps (was -5.5 ps against the old reference).
+   * - C2
+     - The balance aimed the top's groups at the tile's latest register at
+       SS with the 5% late derate, while the budgets and the clock report
+       count from means midway between early and late, so the tiles were
+       reported 20 to 26 ps late at SS.
+     - moderate
+     - None in the target. The latest register is the figure that the
+       tile's Liberty gives, and setup into the tile is the side that the
+       later tile clock relieves. The offset is reported at both corners.
+     - ``make clock-report LEVEL=top`` on the clean build.
+   * - C3
+     - The tile port budgets (533 and 356 ps) add up to the period and leave
+       no room for uncertainty and OCV on a path that uses both.
+     - moderate
+     - None in the budgets, which are the specification's 60/40 split. Each
+       level's own timing counts its 27 ps and its derates inside its share,
+       and the tile's ports are registered on both sides, so a real path
+       uses little of either share. Flat timing is the check of the sum.
+     - ``scripts/flat_timing.sh``: func SS setup across the levels.
+   * - C4
+     - The figures came from the top's tree stage on the previous tile, so
+       they do not describe the tile of the new tree.
+     - moderate
+     - The clean build rebuilds the tile, its views and the top's tree from
+       them, and its record gives the figures.
+     - runs/clean-build-01.rst.
+   * - C5
+     - The splits drive seven and six loads over about 150 um, against the
+       115 um and five loads stated for a trunk stage.
+     - minor
+     - The specification now gives the splits as the heaviest nets of the
+       trunk, with their measured load and slew (38 fF, 44 ps at SS after
+       global routing).
+     - top-cts-02, global route.
+   * - C6
+     - Hold at the stream inputs at FF: a register at the top's mean with a
+       minimum input delay of 0 needs about 24 ps plus its hold time that a
+       pin beside it does not give.
+     - moderate
+     - None in the budget. Hold repair pads each input path, as it did on
+       the signed-off top, and the interface now states the outside's hold
+       requirement of 0 ps at the outputs.
+     - Sign-off timing, ``hold/func/FF`` at the top.
+   * - C7
+     - The tile ports have no minimum budgets.
+     - moderate
+     - Both levels take a minimum input and output delay of 0 ps against
+       their own registers' mean, and the flat check times hold across the
+       boundary.
+     - ``scripts/flat_timing.sh``: func and shift FF hold.
+   * - C8
+     - Hold between register groups at SS is not planned, and groups with
+       different stage counts drift apart at FF.
+     - moderate
+     - Repair fixes hold at SS and FF in one session, and sign-off checks
+       both. The per-group means at both corners are reported.
+     - Sign-off timing at every corner; the clean build's clock report.
+   * - C9
+     - Scan shift times every Q to SI hop, which the functional mode leaves
+       untimed.
+     - moderate
+     - The repair stages leave ``scan_en`` free, so shift paths get hold
+       repair with the functional ones, and sign-off times mode ``shift``.
+     - Sign-off timing, ``hold/shift/FF``; ``make scan-sim``.
+   * - C10
+     - The SRAM timing was not given, and an SRAM balanced to the mean of
+       its drivers and readers comes up to half their spread after its
+       drivers, which needs hold padding at its inputs.
+     - moderate
+     - The specification now gives the SRAMs' clock-to-output, hold and
+       derate as estimates. The target stays, because the write-side paths
+       into the SRAMs were the top's worst setup paths (+8.8 ps).
+     - Sign-off timing at the SRAM inputs; top-cts-02 after global route.
+   * - C11
+     - The interface gave ``scan_en`` and ``scan_in`` the stream inputs'
+       functional budget, which the west pins cannot meet at 889 ps.
+     - moderate
+     - ``scan_en`` is constant in mode ``func`` and ``scan_in`` has only its
+       hold timed there, with the written reason in the SDC. The interface
+       table now says so.
+     - ``scripts/check_scan_ports.tcl``; sign-off's sdc and exceptions.
+   * - C12
+     - The boundary between the groups of taps 1 and 2 lies at the centre
+       node's height, inside the feeder, so short paths between its
+       registers could part at the centre.
+     - moderate
+     - None. The feeder's free registers lie below that height (group 1
+       holds 159 registers and group 2 six), and its gates each hang on one
+       net chosen by arrival.
+     - top-cts-02, register groups.
+   * - C13
+     - The mean clock arrival and the tolerances of the balance were not
+       defined.
+     - moderate
+     - The specification now defines the mean (midway between early and
+       late, over the top's registers without gates, SRAMs or tiles) and
+       gives the stage rule's half-stage tolerance.
+     - Specification, section Clocking.
+   * - C14
+     - The busiest cut leaves out the clock nets that cross it.
+     - minor
+     - None. About ten clock nets cross the cut against 1,099 signal nets.
+     - Top global route with no overflow.
+   * - C15
+     - Stated figures did not add up: a tile is 83.5 um of wire from its
+       split, not 56, and the south band below the tiles is 23.76 um tall.
+     - minor
+     - Corrected in the specification.
+     - Specification, section Clocking.

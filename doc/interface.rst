@@ -111,23 +111,28 @@ high and ``out_ready`` is low.
 Port timing
 ~~~~~~~~~~~
 
-Every budget counts from one reference edge: the mean clock arrival at the
-top's own registers, the registers of ``fmb_top`` outside the tiles. The
-tiles' registers are clocked at the same time, and the Nkongsamba-FMB
-integration notes give the arrival at each corner.
+Every budget counts from one reference edge, the mean clock arrival at the
+top's own registers. These are the registers of ``fmb_top`` outside the
+tiles, without the clock gates, and each arrival is taken midway between its
+early and late value at the corner. The Nkongsamba-FMB integration notes
+give the arrival at each corner.
 
 ======================================  ======  =====================================================
 Ports                                   Mode    Budget outside the engine, from the reference edge
 ======================================  ======  =====================================================
 ``act_``, ``wgt_``, ``out_`` inputs     func    settle at most 355 ps after it and change no earlier than it
-``act_``, ``wgt_``, ``out_`` outputs    func    settle at least 355 ps before the next one
-``rst_n``, ``scan_en``, ``scan_in``     func    as the stream inputs
+``act_``, ``wgt_``, ``out_`` outputs    func    settle at least 355 ps before the next one, held 0 ps
+``rst_n``                               func    as the stream inputs
+``scan_en``                             func    held low
+``scan_in``                             func    hold as the stream inputs, setup in ``shift`` only
 ``scan_out``, ``stat_``                 func    as the stream outputs
 every input and output                  shift   4 ns, with ``clk`` at 10 ns
 ======================================  ======  =====================================================
 
 On a tile port the top has 533 ps and the tile 356 ps of the 889 ps period,
-each counted from its own registers' mean clock arrival.
+each counted from its own registers' mean clock arrival, with minimum input
+and output delays of 0 ps. Each level's share includes its own uncertainty
+and derates.
 
 Weight-stream packets
 ---------------------

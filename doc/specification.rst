@@ -374,27 +374,28 @@ the tile's width w and height h, the top's own cell area A_top (flops counted
 as scan flops), the SRAM area A_sram = 12,991 um2, the central channel c, the
 access strip a = 1.08 um, the channel between tiles g and the core margin
 m = 0.54 um. The table's last column comes from the flow's top floorplan stage,
-which computes it on every run, with the tile of tile-place-03 and the first
-top netlist.
+which computes it on every run, here with the tile of tile-place-03 and the
+top netlist of top-place-04.
 
 =================================  ==========================================  ===============  ==============
 Item                               Formula                                     First estimate   Floorplan stage
 =================================  ==========================================  ===============  ==============
 Tile width and height              the tile's own floorplan, 58% and 1:2       56 x 112 um      56.70 x 109.08 um
-Top's own cells                    A_top                                       1,950 um2        3,312 um2
+Top's own cells                    A_top                                       1,950 um2        2,739 um2
 Spine width                        s = 2 x 16.72 + 2a + c                      53.4 um          54.70 um
 Die width                          W_die = 2w + s + 2m                         166 um           169.18 um
 Tile pitch                         h + g, at least h + 2.16 on a 2.16 um grid  122 um           112.32 um
 Channel between tiles              g                                           10 um            3.24 um
-Own region                         A_own = (A_sram + A_top) / 0.54, rounded    27,700 um2       30,454 um2
-Die height                         H_die = (A_own + 8wh + 6gw) / W_die         490 um           478.98 um
-South band height                  H_die - 4h - 3g - m                         12 um            32.40 um
+Own region                         A_own = (A_sram + A_top) / 0.54, rounded    27,700 um2       28,992 um2
+Die height                         H_die = (A_own + 8wh + 6gw) / W_die         490 um           470.34 um
+South band height                  H_die - 4h - 3g - m                         12 um            23.76 um
 =================================  ==========================================  ===============  ==============
 
 The top's first synthesis gave 27,252 cells (2,918 flops, 22 clock gates)
-against the estimate of 15,000, which is why its own cells are larger than
-planned. The south band is rounded to the 2.16 um grid, so the own region
-starts placement at 53.5% rather than 54%. The die is tall because the tile
+against the estimate of 15,000, and the netlist of top-place-04, after the
+RTL's changes for placed timing, 21,622 cells with 2,815 flops. The south
+band is rounded to the 2.16 um grid, so the own region starts placement at
+54.3% rather than 54%. The die is tall because the tile
 is 1:2 with its pins on a long edge and all eight tiles face one spine. The
 east SRAM column is 420 um tall and the west one 378 um, so both fit beside
 the 446.04 um tile stack with 2.16 um under, between and over the SRAMs.
@@ -416,14 +417,18 @@ Port budgets
 ~~~~~~~~~~~~
 
 The stream ports' budgets count from the mean clock arrival at the top's own
-registers, that is, the registers of ``fmb_top`` outside the tiles. The top's
-SDC takes this reference from ``at_mean_arrival``, which at the top sees each
-tile as a macro, and the top's Liberty views are written from that SDC. A
-flat timing run sees the tiles' registers as well and takes the mean of all
-of them. The clock structure puts every tile's registers at the top's mean,
-so the two references agree, and the flat check fails when they differ by
-more than 5 ps. On a tile port path the top has 60% of the period (533 ps)
-and the tile 40% (356 ps), each counted from its own registers.
+registers, the registers of ``fmb_top`` outside the tiles without the clock
+gates, each taken midway between its early and late arrival at the corner.
+The top's SDC takes this reference from ``port_reference``
+(``constraints/fmb_top_reference.tcl``). At the top, where each tile is a
+macro, that is ``at_mean_arrival``, and the top's Liberty views are written
+from the same SDC. A flat timing run also holds the tiles' registers, and
+``at_mean_arrival`` would take the mean of all of them. The flat check
+therefore names the tiles, ``port_reference`` then picks the top register
+nearest the top's own mean, and the check fails when that register lies
+more than 5 ps from it. On a tile port path the top has 60% of the period
+(533 ps) and the tile 40% (356 ps), each counted from its own registers and
+each holding its own uncertainty and derates.
 
 Top trunk
 ~~~~~~~~~
@@ -435,12 +440,13 @@ tapped each pair on its way up would clock the northern pair three stages,
 some 130 ps at SS, after the southern one. The trunk therefore runs to a
 centre node at the mean pin height and splits there into a southern and a
 northern node, each at the mean pin height of its half's two pairs. Every
-tile is then 56 um of wire from its split.
+tile is then the same 83.5 um of wire from its split (56.2 um along the
+channel, 9.6 um across it, and 17.8 um over the SRAM column).
 
 =====================  =============================================  ========  =========================================
 Node                   Position in the channel                        Cell      Drives
 =====================  =============================================  ========  =========================================
-root                   middle of the south band (11.9 um)             BUFx16f   repeater 1
+root                   middle of the band below the tiles (11.9 um)   BUFx16f   repeater 1
 repeaters 1 and 2      at thirds from the root to the centre          BUFx16f   repeater 2, centre
 centre                 mean pin height of the four pairs (249.8 um)   BUFx16f   both splits
 splits                 mean pin height of each half's pairs           BUFx16f   four tile branches, two pair taps
@@ -460,8 +466,11 @@ tiles. Every path between a tile and the top's registers shares the trunk
 from the pin to the split when both ends lie in the same half, and to the
 centre otherwise.
 
-A trunk stage drives at most 115 um of wire and five loads. At the tree
-stage the clock wires are estimated with M5's resistance and capacitance
+A trunk stage drives at most 115 um of wire and five loads, except the
+splits. Each split drives its four tile branches over about 150 um, and the
+southern one the band tap too, seven loads in all (38 fF, 44 ps of slew and
+67 ps of delay at SS after global routing in top-cts-02). At the tree stage
+the clock wires are estimated with M5's resistance and capacitance
 (19.3 ohm/um and 0.172 fF/um), and a BUFx16f stage then takes 40 to 70 ps at
 SS. The clock is routed on M4 to M7. The trunk runs vertically on M5 and M7
 in the channel, and the tile branches cross the SRAM columns on M6, above the
@@ -480,14 +489,18 @@ branch is brought to the target by the timer's arrivals on the built trees.
   form the band's group. A group's root sits at the centroid of its
   registers, and the builder makes the tree below it. BUFx12 stages between
   the tap and the root bring the group's mean within half a stage (about
-  15 ps) of the target.
+  15 ps) of the target. Repair then pads the hold paths between groups at
+  both corners, as it does everywhere else.
 - Clock gates. Each gate is placed at the centroid of the registers that it
   drives, and the builder makes its tree. The gate's own delay is that of
   the cell and its tree. Its clock pin goes on the net within 60 um of the
   trunk, the group's stages or the group's tree at which that delay brings
   its registers nearest the target, so gated branches no longer spread the
   registers.
-- SRAMs. An SRAM has no tree of its own. Its target is the mean clock arrival
+- SRAMs. An SRAM has no tree of its own. Its view is typical only, with
+  218 ps from clock to output (240 ps with the 10% derate that the SDC puts
+  on it) and 50 ps of hold at its inputs, all estimates. Its target is the
+  mean clock arrival
   of the registers that drive its inputs and take its outputs, which the
   timer finds from the paths into and out of it. Its branch goes on the net
   within 80 um that comes nearest that target, with BUFx12 stages ahead of
