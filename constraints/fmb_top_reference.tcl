@@ -22,9 +22,16 @@ proc port_reference {clock} {
                 break
             }
         }
-        if {!$inside} {
-            lappend arrivals [list $pin [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]]
+        if {$inside} {
+            continue
         }
+        # A register that the clock does not reach in this mode has no finite arrival.
+        set early [get_property $pin arrival_min_rise]
+        set late [get_property $pin arrival_max_rise]
+        if {![string is double -strict $early] || ![string is double -strict $late] || abs($early) > 1e6 || abs($late) > 1e6} {
+            continue
+        }
+        lappend arrivals [list $pin [expr {($early + $late) / 2.0}]]
     }
     if {![llength $arrivals]} {
         error "port_reference: no register of the top outside $::tile_instances"

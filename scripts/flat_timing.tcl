@@ -98,10 +98,29 @@ for {set index 0} {$index < $tiles} {incr index} {
 }
 quiet "reading $sdc" { read_sdc $sdc }
 
+# OpenSTA passes no clock through a clock gate whose test enable is held high, although the
+# cell is then transparent, so in mode shift the gated registers would go untimed. The enable
+# is held high at the scan flops instead of at the port, and low at the gates, whose own
+# enables stay free, which passes the clock as well. The budgets' reference was taken before,
+# as the top's own shift run takes it.
+if {$mode eq "shift"} {
+    set gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*" *]
+    set flops [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*" *]
+    if {![llength $gates] || ![llength $flops]} {
+        fail "no clock gates or scan flops found for mode shift"
+    }
+    quiet "moving the shift enable to the scan flops" {
+        unset_case_analysis [get_ports scan_en]
+        set_case_analysis 1 [get_pins -of_objects $flops -filter "lib_pin_name == SE"]
+        set_case_analysis 0 [get_pins -of_objects $gates -filter "lib_pin_name == SE"]
+    }
+}
+
+
 # Port budgets' reference
 # The SDC takes the top register nearest the top's own mean as the stream budgets' reference,
 # because the tiles are named in ::tile_instances. Its arrival must lie at that mean, and the
-# tiles' registers are reported against it.
+# means of both levels' registers are reported beside it.
 proc mean_register_arrival {pattern exclude} {
     set total 0.0
     set count 0
@@ -112,6 +131,9 @@ proc mean_register_arrival {pattern exclude} {
         }
         set early [get_property $pin arrival_min_rise]
         set late [get_property $pin arrival_max_rise]
+        if {![string is double -strict $early] || ![string is double -strict $late] || abs($early) > 1e6 || abs($late) > 1e6} {
+            continue
+        }
         set total [expr {$total + ($early + $late) / 2.0}]
         incr count
     }
@@ -127,12 +149,13 @@ if {[setting CLOCK_TREE 1]} {
     if {![info exists ::port_reference_arrival]} {
         fail "the SDC set no reference register for the port budgets"
     }
-    lassign $::port_reference_arrival reference_pin reference_arrival
+    lassign $::port_reference_arrival reference_pin reference_arrival reference_mean
 } else {
     set reference_pin "the ideal clock"
     set reference_arrival $top_mean
+    set reference_mean $top_mean
 }
-set offset [expr {$reference_arrival - $top_mean}]
+set offset [expr {$reference_arrival - $reference_mean}]
 
 # Every driver with a load needs parasitics, in full
 sta::redirect_string_begin
