@@ -96,6 +96,7 @@ set ::tile_instances {}
 for {set index 0} {$index < $tiles} {incr index} {
     lappend ::tile_instances u_tile$index
 }
+set ::tile_instances [setting REFERENCE_TILES $::tile_instances]
 quiet "reading $sdc" { read_sdc $sdc }
 
 # OpenSTA passes no clock through a clock gate whose test enable is held high, although the
@@ -153,6 +154,10 @@ if {[setting CLOCK_TREE 1]} {
 } else {
     set reference_pin "the ideal clock"
     set reference_arrival $top_mean
+    set reference_mean $top_mean
+}
+# In mode func the mean is measured here again, over the same registers as the SDC's
+if {$mode eq "func"} {
     set reference_mean $top_mean
 }
 set offset [expr {$reference_arrival - $reference_mean}]
