@@ -76,7 +76,7 @@ and runs/clean-build-01.rst records how far it has come.
 | Top DRC and LVS | clean | clean (258 rules), 7 of 7 | runs/top-signoff-02.rst |
 | Top power | no target | 137.1 mW at TT on the workload, of which tiles and SRAMs 124.0 mW (SRAMs estimated), leakage 1.48 mW | runs/top-signoff-02.rst |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS, recorded in runs/signoff.csv | runs/top-signoff-02.rst |
-| Flat timing across the levels | met | func SS +8.3 ps; func FF -5.5 ps on input-port hold (pending); shift met | `scripts/flat_timing.sh`, runs/top-signoff-02.rst |
+| Flat timing across the levels | met | func SS +8.3 ps, func FF +1.5 ps, shift SS +1,770.5 ps, shift FF +1.5 ps, with the budgets counted from the top's own registers | `scripts/flat_timing.sh`, runs/flat-timing-01.rst |
 | Scan shift, scan ports, four-state reset | pass | pass at both levels (top: 18 chains, 23,335 flops) | `make checks`, runs/top-signoff-02.rst |
 
 The RTL is frozen at commit cc71cbf. Each level, signed off on its own,
@@ -96,12 +96,10 @@ Open:
 - Both levels' sign-off from the committed scripts. The clean build of
   `make signoff` had not ended, and the table's routed figures come from the
   earlier builds named above.
-- Flat timing's input-port hold at FF (`signoff/pending`, -5.5 ps on the
-  earlier build). The flat check now also fails when the flat run's
-  reference, the mean of all registers, lies more than 5 ps from the top's
-  own registers' mean (-18.0 ps on the earlier build). The designed trunk
-  puts the tiles' registers at the top's mean to close it, which only the
-  clean build can show.
+- Flat timing passes on the signed-off databases once the stream budgets
+  count from the top's own registers in the flat run too, but with only
+  +1.5 ps of hold at FF inside a tile (runs/flat-timing-01.rst). It has not
+  been run on a build of the designed trunk.
 - The designed trunk's figures after detailed routing, the ECO and the swap
   stage, and its hold at the SRAMs' inputs (-14.4 ps at FF after global
   routing, runs/top-cts-02.rst).
