@@ -287,9 +287,13 @@ $(BUILD)/6_scan_shift.txt: $(BUILD)/6_final.v scripts/scan_shift_sim.py $(PLACE_
 		$(SCAN_SIM_BLOCKS) | tee $@.tmp
 	mv $@.tmp $@
 
-# Clock figures of the routed top at SS and FF
+# Clock figures of the routed top at SS and FF, and a picture of its clock structure
 clock-report: $(BUILD)/6_final.spef
 	CLOCK_REPORT_DIR=$(BUILD)/clock_report scripts/clock_report.sh $(BUILD)/6_final.odb $(BUILD)/6_final.spef
+	IMAGE_DB=$(BUILD)/4_1_cts.odb IMAGE_BOXES=$(BUILD)/4_1_clock.boxes \
+		$(OPENROAD) -exit -no_init -no_splash -threads 1 scripts/clock_boxes.tcl > $(LOGS)/clock_image.log 2>&1
+	klayout -b -r scripts/layout_image.py -rd boxes=$(BUILD)/4_1_clock.boxes -rd png=$(BUILD)/4_1_clock.png \
+		>> $(LOGS)/clock_image.log 2>&1
 
 floorplan: $(BUILD)/2_1_floorplan.odb
 pins: $(BUILD)/2_2_pins.odb

@@ -1,4 +1,5 @@
-# Placement picture of a level, drawn by KLayout from scripts/placement_boxes.tcl's boxes
+# Picture of a level, drawn by KLayout from the boxes of scripts/placement_boxes.tcl or
+# scripts/clock_boxes.tcl
 # klayout -b -r scripts/layout_image.py -rd boxes=FILE -rd png=FILE
 import pya
 
@@ -6,6 +7,8 @@ colors = {
     "die": 0xffffff, "logic": 0xc8c8c8, "slvt": 0xe03030, "flop": 0x606060, "tap": 0x000000,
     "expansion0": 0x2a6fdb, "expansion1": 0x7fb0ff, "projection": 0x2e9e4f, "requant": 0xf0a020,
     "macro": 0x9060c0, "pin": 0xd00000,
+    "wire": 0x2a6fdb, "trunk": 0xd00000, "branch": 0xf0a020, "group": 0x2e9e4f, "gate": 0x000000,
+    "clkbuf": 0x7fb0ff,
 }
 layout = pya.Layout()
 layout.dbu = 0.001
@@ -18,7 +21,7 @@ with open(boxes) as handle:
         shapes.insert(pya.Box(int(x0), int(y0), int(x1), int(y1)))
 
 view = pya.LayoutView()
-index = view.create_layout(False)
+view.create_layout(False)
 view.active_cellview().layout().assign(layout)
 view.active_cellview().cell_name = "placement"
 for kind, color in colors.items():
