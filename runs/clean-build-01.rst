@@ -66,9 +66,57 @@ static IR drop                            0.30%                0.39%
 DRC, LVS, router violations               clean                clean
 ========================================  ===================  ===================
 
-Top
----
+The record was then written again from this tile
+(``signoff run signoff/fmb_tile.toml --record``, runs/signoff.csv), and that
+run gave::
 
-The top's flow started at commit d75ed33 after the tile's sign-off run and
-had not finished when this record was written. Its stages, the top's
-sign-off, the clock report and the project's checks are still to come.
+    SIGNOFF PASS fmb_tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+
+Top, tree stage
+---------------
+
+The top's flow started at commit d75ed33, on the tile's new views, whose
+latest register at SS is 154.1 ps after the clock pin (195.1 ps before). The
+register groups then needed fewer stages than on the previous tile
+(top-cts-02: band 0, group 1 three, group 0 three, group 2 five)::
+
+    target 503.3 ps at SS: the tiles' registers, with an insertion of 161.8 ps
+    register group band: 0 stages below its tap, 513.8 ps
+    register group 1: 1 stages below its tap, 491.8 ps
+    register group 0: 1 stages below its tap, 501.6 ps
+    register group 2: 3 stages below its tap, 501.5 ps
+    clock tree: mean arrival 469.5 ps at SS, 305.9 ps at FF
+    [INFO RSZ-0032] Inserted 1319 hold buffers.
+    setup WNS at SS 10.0 ps, hold WNS at FF 8.5 ps
+
+``scripts/clock_report.sh`` on the stage's database, against the builder's
+tree of top-cts-01 and the trunk on the previous tile of top-cts-02:
+
+============================================  ================  ================  ================
+Figure                                        builder           trunk, old tile   trunk, new tile
+============================================  ================  ================  ================
+top's registers, mean at SS / FF              595.7 / 370.7 ps  493.6 / 321.3 ps  467.1 / 304.1 ps
+top's registers, spread at SS / FF            136.7 / 90.7 ps   91.4 / 45.3 ps    53.9 / 34.2 ps
+tile clock pins at SS                         322.7 to 444.7    318.6 to 324.5    317.8 to 322.8
+tile registers against the mean, SS           -77.9 to +44.1    +20.1 to +26.0    +4.8 to +9.8
+tile registers against the mean, FF           -54.8 to +8.2     -9.2 to -3.9      -24.1 to -19.7
+SRAM clock pins against the mean, SS          -44.0 to +60.8    -9.6 to +45.3     -4.4 to +26.1
+SRAM clock pins against the mean, FF          -23.7 to +30.0    -8.9 to +19.9     -4.3 to +17.3
+worst tile port setup paths part at           first buffer      centre node       centre node
+worst tile port hold paths part at            first buffer      centre node       a split
+delay buffers at a root                       13                0                 0
+hold buffers in the database (``hold*``)      4,419             2,827             3,074
+clock network power at SS / FF                3.23 / 5.35 mW    2.91 / 4.81 mW    2.75 / 4.53 mW
+setup / hold WNS at the tree stage            -11.1 / +8.4 ps   +15.0 / +8.1 ps   +10.0 / +8.5 ps
+============================================  ================  ================  ================
+
+The tiles' registers count the tile's latest register at SS and its earliest
+at FF, as the report does. At SS they sit within 10 ps of the top's mean. At
+FF they sit 20 to 24 ps early, because the balance is made at SS and the
+tile's tree shrinks more from SS to FF than the top's trunk and wires do
+(design review C1). ``runs/fmb_top_clock.png`` shows the structure.
+
+The top's global route, detailed route, ECO, sign-off, clock report on the
+routed top and the project's checks had not run when this record was
+written, so the top is not signed off from the committed scripts, and the
+flat timing of the two new levels is not known.

@@ -1,18 +1,18 @@
 name,figure,value
 fmb_tile,bench_cycles,93379
 fmb_tile,bench_mac_utilization_pct,97.18
-fmb_tile,cell_area_um2,3669.48
+fmb_tile,cell_area_um2,3539.85
 fmb_tile,core_area_um2,5715.94
 fmb_tile,die_area_um2,6184.84
 fmb_tile,excepted_endpoints,0
 fmb_tile,exceptions,2
-fmb_tile,hold_slack_ns,0.009245
+fmb_tile,hold_slack_ns,0.009189
 fmb_tile,period_ns,0.889
-fmb_tile,power_mw,8.71323
-fmb_tile,setup_slack_ns,0.0395
+fmb_tile,power_mw,7.70533
+fmb_tile,setup_slack_ns,0.041431
 fmb_tile,synth_cells,26538
 fmb_tile,timed_endpoints,10496
-fmb_tile,wire_length_um,91920.9
+fmb_tile,wire_length_um,89160.7
 fmb_top,bench_cycles,93379
 fmb_top,bench_mac_utilization_pct,97.18
 fmb_top,cell_area_um2,3711.91
