@@ -16,37 +16,36 @@ beats. The design is described in `doc/specification.rst` and every port in
 
 ## Status
 
-The last signed-off databases give `SIGNOFF PASS` at both levels: the tile
-built at commit 4cf4a57 and the top built at commit ffd4797, with the eight
-hardened tiles and eleven SRAMs at 889 ps, in modes `func` and `shift` at SS,
-TT and FF (runs/top-signoff-02.rst). The table's figures come from those
-builds unless a row names another run. The committed scripts have changed
-since, so those databases no longer come from the scripts as they stand:
+The tile is signed off from the committed scripts: a clean build in a fresh
+clone gives `SIGNOFF PASS` (commit 9d09f19, the same tile at d75ed33,
+runs/clean-build-01.rst). The top's last `SIGNOFF PASS` is that of the build
+of commit ffd4797, with the builder's clock tree and the previous tile
+(runs/top-signoff-02.rst). The top's scripts have changed since, and its
+clean build had reached global routing when this README was last updated, so
+the top is not signed off from the committed scripts. The table's top
+figures come from the build of ffd4797 unless a row names another run.
 
-- The top's clock is now a designed trunk up the central channel with the
-  tiles on its splits and the top's registers, gates and SRAMs balanced to
-  the tiles' registers (specification, section Clocking). At the tree stage
-  it removed the 13 root delay buffers, cut the top's register spread from
-  137 to 91 ps at SS and the hold buffers from 4,419 to 2,827, and parted the
-  clocks of the worst tile port paths at the centre node instead of the
-  first buffer (runs/top-cts-02.rst). It has not yet been routed through the
-  ECO and signed off.
+- The top's clock is a designed trunk up the central channel with the tiles
+  on its splits and the top's registers, gates and SRAMs balanced to the
+  tiles' registers (specification, section Clocking). At the tree stage of
+  the clean build it has no root delay chain, the tiles' registers sit
+  within 10 ps of the top's mean at SS (20 to 24 ps early at FF), and the
+  top's registers spread over 54 ps against 137 ps with the builder's tree
+  (runs/clean-build-01.rst, runs/top-cts-02.rst).
 - The tile's tree is its own, four cells deep, with a mean insertion of
-  150 ps at SS on the placement estimate against the builder's 205 ps
-  (runs/tile-cts-02.rst).
+  144 ps at SS routed against the builder's 191 ps (runs/tile-cts-02.rst).
 - The `{D}` tokens were removed from the ABC script, and both netlists
   stayed byte-identical (runs/synth-abc-01.rst). The ECO and swap stages
   share one opening procedure, the ECO no longer counts the locked well taps
-  and sets its layers once, and the placement stages drop `scan_en`'s setup
+  and sets its layers once (the tile's ECO routed 328 changed nets again
+  instead of every net), and the placement stages drop `scan_en`'s setup
   check as the later stages did.
+- Flat timing counts the stream budgets from the top's own registers, as the
+  top does, and passes on the signed-off databases (runs/flat-timing-01.rst).
 - The hand-off views gained netlists with and without supplies, each
   Liberty checked against the level's routed timing, and the LEF's pin order
   checked against the interface (runs/views-check-01.rst). The integration
   notes are in `doc/integration.rst`.
-
-Neither level has yet been signed off from the committed scripts. A clean
-build of both (`make signoff THREADS=8` from a fresh clone) is the next run,
-and runs/clean-build-01.rst records how far it has come.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -70,8 +69,9 @@ and runs/clean-build-01.rst records how far it has come.
 | Top own region | 54% at start | 54.3% start, 55.9% placed | runs/top-place-05.rst |
 | Top SLVT share | at most 32% | 4.65% routed (648 cells swapped by the swap stage) | runs/top-swap-01.rst |
 | Top clock | tile pins early by the tile's insertion | registers' mean 580.4 ps at SS, 156.5 ps spread; tiles' pins 296 to 425 ps, SRAMs 527 to 651 ps at SS | runs/top-cts-01.rst, runs/top-swap-01.rst, runs/top-signoff-02.rst |
-| Top clock, designed trunk (tree stage, not yet routed) | tiles' registers within about 20 ps of the top's mean, no root delay chain | tiles +20 to +26 ps at SS, -9 to -4 ps at FF; registers' spread 91 ps at SS; 0 root delay buffers; 2,827 hold buffers; setup +15.0 ps, hold +8.1 ps | runs/top-cts-02.rst |
-| Tile clock, own tree (tree stage, not yet routed) | shallower than the builder's | 150.0 ps mean insertion at SS, 110 buffers | runs/tile-cts-02.rst |
+| Top clock, designed trunk (tree stage of the clean build, not yet routed) | tiles' registers within about 20 ps of the top's mean, no root delay chain | tiles +4.8 to +9.8 ps at SS, -24.1 to -19.7 ps at FF; registers' spread 53.9 ps at SS; 0 root delay buffers; 3,074 hold buffers (4,419 with the builder's); setup +10.0 ps, hold +8.5 ps | runs/clean-build-01.rst |
+| Tile clock, own tree | shallower than the builder's | 144.4 ps mean insertion at SS routed (190.7 ps with the builder's), 37.5 ps skew, 110 buffers | runs/tile-cts-02.rst, runs/clean-build-01.rst |
+| Tile from the committed scripts | SIGNOFF PASS | every check passes but the record of its figures, which its new tree moved; setup +41.4 ps, hold +9.2 ps, power 7.71 mW | runs/clean-build-01.rst |
 | Static IR drop | 3% per rail (1% tile, 2% top) | tile 0.30%; top 0.67% VDD, 0.70% VSS, workload activity and the SRAMs' estimated power | runs/tile-signoff-01.rst, runs/top-signoff-02.rst |
 | Top DRC and LVS | clean | clean (258 rules), 7 of 7 | runs/top-signoff-02.rst |
 | Top power | no target | 137.1 mW at TT on the workload, of which tiles and SRAMs 124.0 mW (SRAMs estimated), leakage 1.48 mW | runs/top-signoff-02.rst |
@@ -93,22 +93,23 @@ notes, and the project's own checks in `make signoff`.
 
 Open:
 
-- Both levels' sign-off from the committed scripts. The clean build of
-  `make signoff` had not ended, and the table's routed figures come from the
-  earlier builds named above.
-- Flat timing passes on the signed-off databases once the stream budgets
-  count from the top's own registers in the flat run too, but with only
-  +1.5 ps of hold at FF inside a tile (runs/flat-timing-01.rst). It has not
-  been run on a build of the designed trunk.
-- The designed trunk's figures after detailed routing, the ECO and the swap
-  stage, and its hold at the SRAMs' inputs (-14.4 ps at FF after global
-  routing, runs/top-cts-02.rst).
-- The tile's own tree holds +4.9 ps of hold after global routing, against
-  +8.3 ps with the builder's, and its registers spread by 37 ps. The ECO's
-  10 ps hold floor repairs it. The routed clock slews are not known yet
-  (runs/tile-cts-02.rst).
+- The top's sign-off from the committed scripts. Its clean build continues
+  from the stage databases it has saved (runs/clean-build-01.rst), and the
+  table's routed top figures come from the build of ffd4797 until then.
+- Flat timing on the two new levels. On the signed-off databases it passes
+  with only +1.5 ps of hold at FF inside a tile (runs/flat-timing-01.rst).
+- The designed trunk after detailed routing, the ECO and the swap stage. At
+  FF the tiles' registers come 20 to 24 ps before the top's mean, since the
+  balance is made at SS (design review C1), and the SRAMs' inputs needed
+  hold repair after global routing in top-cts-02 (-14.4 ps at FF).
+- The northern SRAMs reach their registers' arrival only through five or six
+  BUFx12 stages in series, because no register tree runs beside them.
+- The tile's own tree spreads its registers over 37.5 ps at SS against
+  24.0 ps with the builder's (runs/clean-build-01.rst).
 - The top's functional SDC keeps one exception, the setup of `scan_in`,
   whose structure `scripts/check_scan_ports.tcl` proves on each level.
+- This is not yet release 1.0: the hand-off views and integration notes
+  still carry the figures of the earlier builds.
 
 ## What is needed
 
