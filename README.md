@@ -53,12 +53,12 @@ figures come from the build of ffd4797 unless a row names another run.
 | Bench, bit-exact against the model | every run | 9 of 9 runs pass, on RTL and on both levels' netlists (gatesim) | same |
 | Mutants, coverage | 26 of 30 mutants caught, and 14 of 20 in control logic; 90% of lines and branches | pass; top 100% of lines, 99.65% of branches | same |
 | Tile size | 26,000 cells estimated | 26,538 at synthesis, EXP_PES 13 | runs/tile-place-03.rst |
-| Tile setup at SS / hold at FF, routed | met | +39.5 ps / +9.2 ps after the hold ECO, both modes | runs/tile-signoff-01.rst |
-| Tile detailed route, DRC, LVS | no violation | 0, clean, clean | runs/tile-signoff-01.rst |
-| Tile SLVT share | at most 32% | 0.74% routed | runs/tile-route-01.rst |
-| Tile utilization | 58% at start | 57.9% start, 64.1% routed | runs/tile-route-01.rst |
-| Tile clock | skew, insertion | 24.0 ps skew, 190.7 ps mean insertion at SS | runs/tile-route-01.rst |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, recorded in runs/signoff.csv | runs/tile-signoff-01.rst |
+| Tile setup at SS / hold at FF, routed | met | +41.4 ps / +9.2 ps, both modes | runs/clean-build-01.rst |
+| Tile detailed route, DRC, LVS | no violation | 0, clean, clean | runs/clean-build-01.rst |
+| Tile SLVT share | at most 32% | 0.24% routed | runs/clean-build-01.rst |
+| Tile utilization | 58% at start | 57.9% start, 62.5% routed | runs/tile-route-01.rst, runs/clean-build-01.rst |
+| Tile clock, own tree | shallower than the builder's | 144.4 ps mean insertion at SS routed (190.7 ps with the builder's), 37.5 ps skew, 110 buffers | runs/tile-cts-02.rst, runs/clean-build-01.rst |
+| Tile sign-off from the committed scripts | SIGNOFF PASS | SIGNOFF PASS, figures recorded in runs/signoff.csv; power 7.71 mW at TT, IR drop 0.39% | runs/clean-build-01.rst |
 | Top size | 15,000 cells estimated | 21,622 at synthesis | runs/top-place-04.rst |
 | Top setup at SS, placed | WNS no worse than -45 ps | +21.3 ps | runs/top-place-05.rst |
 | Top setup at SS / hold at FF, routed | met | +8.8 ps / +6.6 ps, both modes (before the ECO -12.6 ps / -8.2 ps) | runs/top-signoff-02.rst, runs/top-swap-01.rst |
@@ -70,9 +70,7 @@ figures come from the build of ffd4797 unless a row names another run.
 | Top SLVT share | at most 32% | 4.65% routed (648 cells swapped by the swap stage) | runs/top-swap-01.rst |
 | Top clock | tile pins early by the tile's insertion | registers' mean 580.4 ps at SS, 156.5 ps spread; tiles' pins 296 to 425 ps, SRAMs 527 to 651 ps at SS | runs/top-cts-01.rst, runs/top-swap-01.rst, runs/top-signoff-02.rst |
 | Top clock, designed trunk (tree stage of the clean build, not yet routed) | tiles' registers within about 20 ps of the top's mean, no root delay chain | tiles +4.8 to +9.8 ps at SS, -24.1 to -19.7 ps at FF; registers' spread 53.9 ps at SS; 0 root delay buffers; 3,074 hold buffers (4,419 with the builder's); setup +10.0 ps, hold +8.5 ps | runs/clean-build-01.rst |
-| Tile clock, own tree | shallower than the builder's | 144.4 ps mean insertion at SS routed (190.7 ps with the builder's), 37.5 ps skew, 110 buffers | runs/tile-cts-02.rst, runs/clean-build-01.rst |
-| Tile from the committed scripts | SIGNOFF PASS | every check passes but the record of its figures, which its new tree moved; setup +41.4 ps, hold +9.2 ps, power 7.71 mW | runs/clean-build-01.rst |
-| Static IR drop | 3% per rail (1% tile, 2% top) | tile 0.30%; top 0.67% VDD, 0.70% VSS, workload activity and the SRAMs' estimated power | runs/tile-signoff-01.rst, runs/top-signoff-02.rst |
+| Static IR drop | 3% per rail (1% tile, 2% top) | tile 0.39%; top 0.67% VDD, 0.70% VSS, workload activity and the SRAMs' estimated power | runs/clean-build-01.rst, runs/top-signoff-02.rst |
 | Top DRC and LVS | clean | clean (258 rules), 7 of 7 | runs/top-signoff-02.rst |
 | Top power | no target | 137.1 mW at TT on the workload, of which tiles and SRAMs 124.0 mW (SRAMs estimated), leakage 1.48 mW | runs/top-signoff-02.rst |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS, recorded in runs/signoff.csv | runs/top-signoff-02.rst |
