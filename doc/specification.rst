@@ -541,26 +541,30 @@ the top.
 Measured arrivals at the tree stage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The tree stage of top-cts-02, on the tile of the previous build, gave these
-arrivals, midway between early and late. The tiles' registers are their
-clock pins plus the latest register of the tile's Liberty.
+The tree stage of the clean build (runs/clean-build-01.rst), on the tile with
+its own tree, gave these arrivals, midway between early and late. The tiles'
+registers are their clock pins plus the tile's Liberty insertion, the latest
+register at SS and the earliest at FF.
 
 ============================================  ==================  ==================
 Figure                                        SS                  FF
 ============================================  ==================  ==================
-top's registers, mean and spread              493.6 ps, 91.4 ps   321.3 ps, 45.3 ps
-tile clock pins                               318.6 to 324.5 ps   215.2 to 220.6 ps
-tile registers against the mean               +20.1 to +26.0 ps   -9.2 to -3.9 ps
-SRAM clock pins against the mean              -9.6 to +45.3 ps    -8.9 to +19.9 ps
-launch and capture side of the worst tile     311 and 305 ps      170 and 188 ps
-port paths, from the centre node
+top's registers, mean and spread              467.1 ps, 53.9 ps   304.1 ps, 34.2 ps
+tile clock pins                               317.8 to 322.8 ps   215.0 to 219.4 ps
+tile registers against the mean               +4.8 to +9.8 ps     -24.1 to -19.7 ps
+SRAM clock pins against the mean              -4.4 to +26.1 ps    -4.3 to +17.3 ps
+launch and capture side of the worst tile     309 and 264 ps      107 and 107 ps
+port paths, from where their clocks part      (centre)            (a split)
 ============================================  ==================  ==================
 
-With 5% OCV on each side, a tile port path whose clocks part at the centre
-carries about 31 ps of setup pessimism at SS, against about 48 ps with the
-builder's tree, whose paths parted at the first buffer after the clock pin.
-Scan shift uses the same tree at 10 ns, where only hold matters, and its
-hold is that of the functional mode.
+The balance is made at SS. At FF the tile's tree takes a smaller share of its
+SS delay than the top's trunk and wires do, so the tiles' registers come
+about 20 ps early there. With 5% OCV on each side, a tile port path whose
+clocks part at the centre carries about 29 ps of setup pessimism at SS,
+against about 48 ps with the builder's tree, whose paths parted at the first
+buffer after the clock pin. Scan shift uses the same tree at 10 ns, where
+only hold matters. The repair stages leave ``scan_en`` free, so the shift
+paths get their hold repaired with the functional ones.
 
 Every tile input and output is registered at the tile's edge. The path that
 sets the frequency is the accumulator loop of every expansion PE, a 32-bit
