@@ -116,7 +116,27 @@ FF they sit 20 to 24 ps early, because the balance is made at SS and the
 tile's tree shrinks more from SS to FF than the top's trunk and wires do
 (design review C1). ``runs/fmb_top_clock.png`` shows the structure.
 
-The top's global route, detailed route, ECO, sign-off, clock report on the
-routed top and the project's checks had not run when this record was
-written, so the top is not signed off from the committed scripts, and the
-flat timing of the two new levels is not known.
+Top, global route
+-----------------
+
+The global-route stage (685 s) repaired and rerouted incrementally, with no
+overflow, and passed its gate for detailed routing::
+
+    worst slack max -32.66
+    worst slack min -6.03
+    setup WNS at SS -0.3 ps, hold WNS at FF -3.1 ps
+
+==============================================  ==================  =================
+Run                                             setup WNS at SS     hold WNS at FF
+==============================================  ==================  =================
+builder's tree (top-route-01)                   -22.7 ps            -13.8 ps
+trunk on the previous tile (top-cts-02)         -13.0 ps            -14.4 ps
+trunk on the new tile (this build)              -0.3 ps             -3.1 ps
+==============================================  ==================  =================
+
+Detailed routing had started, and the top's ECO, swap stage, sign-off, the
+clock report on the routed top and the project's checks had not run when
+this record was written. The top is therefore not signed off from the
+committed scripts, and the flat timing of the two new levels is not known.
+The build folder keeps every stage database, so the next run of
+``make signoff THREADS=8`` in the same clone resumes at detailed routing.

@@ -26,3 +26,5 @@ tile-cts-02,fmb_tile,EXP_PES 13,5_1_grt,3.2,,4.9,0,,,,
 top-cts-02,fmb_top,EXP_PES 13,4_1_cts,15.0,0.0,8.1,,,,,
 top-cts-02,fmb_top,EXP_PES 13,5_1_grt,-13.0,-32.0,-14.4,0,,,,
 clean-build-01,fmb_tile,EXP_PES 13,6_final,41.4,0.0,9.2,0,0,3539.8,62.5,0.24
+clean-build-01,fmb_top,EXP_PES 13,4_1_cts,10.0,0.0,8.5,,,,,
+clean-build-01,fmb_top,EXP_PES 13,5_1_grt,-0.3,-0.3,-3.1,0,,,,
