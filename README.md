@@ -21,7 +21,7 @@ clone gives `SIGNOFF PASS` (commit 9d09f19, the same tile at d75ed33,
 runs/clean-build-01.rst). The top's last `SIGNOFF PASS` is that of the build
 of commit ffd4797, with the builder's clock tree and the previous tile
 (runs/top-signoff-02.rst). The top's scripts have changed since, and its
-clean build had reached global routing when this README was last updated, so
+clean build had reached detailed routing when this README was last updated, so
 the top is not signed off from the committed scripts. The table's top
 figures come from the build of ffd4797 unless a row names another run.
 
@@ -69,7 +69,7 @@ figures come from the build of ffd4797 unless a row names another run.
 | Top own region | 54% at start | 54.3% start, 55.9% placed | runs/top-place-05.rst |
 | Top SLVT share | at most 32% | 4.65% routed (648 cells swapped by the swap stage) | runs/top-swap-01.rst |
 | Top clock | tile pins early by the tile's insertion | registers' mean 580.4 ps at SS, 156.5 ps spread; tiles' pins 296 to 425 ps, SRAMs 527 to 651 ps at SS | runs/top-cts-01.rst, runs/top-swap-01.rst, runs/top-signoff-02.rst |
-| Top clock, designed trunk (tree stage of the clean build, not yet routed) | tiles' registers within about 20 ps of the top's mean, no root delay chain | tiles +4.8 to +9.8 ps at SS, -24.1 to -19.7 ps at FF; registers' spread 53.9 ps at SS; 0 root delay buffers; 3,074 hold buffers (4,419 with the builder's); setup +10.0 ps, hold +8.5 ps | runs/clean-build-01.rst |
+| Top clock, designed trunk (tree stage of the clean build, not yet routed) | tiles' registers within about 20 ps of the top's mean, no root delay chain | tiles +4.8 to +9.8 ps at SS, -24.1 to -19.7 ps at FF; registers' spread 53.9 ps at SS; 0 root delay buffers; 3,074 hold buffers (4,419 with the builder's); setup +10.0 ps, hold +8.5 ps; after global routing -0.3 ps and -3.1 ps (builder's -22.7 and -13.8) | runs/clean-build-01.rst |
 | Static IR drop | 3% per rail (1% tile, 2% top) | tile 0.39%; top 0.67% VDD, 0.70% VSS, workload activity and the SRAMs' estimated power | runs/clean-build-01.rst, runs/top-signoff-02.rst |
 | Top DRC and LVS | clean | clean (258 rules), 7 of 7 | runs/top-signoff-02.rst |
 | Top power | no target | 137.1 mW at TT on the workload, of which tiles and SRAMs 124.0 mW (SRAMs estimated), leakage 1.48 mW | runs/top-signoff-02.rst |
