@@ -31,6 +31,7 @@ File                                     Contents
 ``fmb_top_pg.v``                         netlist with VDD and VSS on every cell, fill and taps included
 ``fmb_top_func.sdc``                     constraints of mode ``func`` as signed off
 ``fmb_top_shift.sdc``                    constraints of mode ``shift`` as signed off
+``fmb_top_reference.tcl``                the procedure that both SDC files use for the budgets' reference
 ``liberty_check_SS.txt`` (TT, FF)        each Liberty against the routed timing of the same corner
 ``pin_order.txt``                        the pin order of the LEF, as tables
 =======================================  ===========================================================================
@@ -56,10 +57,14 @@ which is used at every corner. No port path passes through an SRAM, so the
 port arcs do not rest on that view. VDD and VSS appear in the Liberty as
 inputs without arcs.
 
-The SDC files source the sign-off command's SDC procedures (``/opt/signoff/sdc.tcl``)
-for ``at_mean_arrival clk``, which returns ``-clock clk -reference_pin`` of
-the register nearest the mean clock arrival. Without those procedures, the same
-options can name such a register directly.
+The SDC files take the port budgets' reference from ``port_reference clk``
+in ``fmb_top_reference.tcl``, which they source from ``constraints/``. Read
+with the engine as a macro, it calls ``at_mean_arrival clk`` from the
+sign-off command's SDC procedures (``/opt/signoff/sdc.tcl``), which returns
+``-clock clk -reference_pin`` of the register nearest the top's mean clock
+arrival. Read flat, with ``::tile_instances`` naming the tiles, it picks the
+top register nearest the mean of the top's own registers. Without those
+procedures, the same options can name such a register directly.
 
 Outline and orientation
 -----------------------
