@@ -5,8 +5,7 @@ The engine has one clock, ``clk``, and a synchronous active-low reset,
 ``rst_n``. It talks to the NPU scratchpad over three 128-bit valid/ready
 streams on the south edge: activation rows in (``act_``), packets of
 configuration, scales and weights in (``wgt_``), and output beats out
-(``out_``). Everything that can be seen at the top and tile ports is given
-here, so that a testbench can be written from this page alone.
+(``out_``).
 
 Parameters
 ----------
@@ -102,9 +101,9 @@ Stream transfers
 ~~~~~~~~~~~~~~~~
 
 A word moves on a rising edge of ``clk`` at which valid and ready are both
-high. Every stream is registered on both sides inside the engine: ready and
-``out_valid`` come straight from registers and never depend combinationally on
-an input. A source may raise valid at any time and must then hold valid and
+high. Every stream is registered on both sides inside the engine. The ready
+outputs and ``out_valid`` come straight from registers and never depend
+combinationally on an input. A source may raise valid at any time and must then hold valid and
 data until the transfer. ``out_data`` holds its value while ``out_valid`` is
 high and ``out_ready`` is low.
 
