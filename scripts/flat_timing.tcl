@@ -117,7 +117,6 @@ if {$mode eq "shift"} {
     }
 }
 
-
 # Port budgets' reference
 # The SDC takes the top register nearest the top's own mean as the stream budgets' reference,
 # because the tiles are named in ::tile_instances. Its arrival must lie at that mean, and the
@@ -146,15 +145,14 @@ proc mean_register_arrival {pattern exclude} {
 set reference_limit 5.0
 lassign [mean_register_arrival u_tile* 1] top_mean top_count
 lassign [mean_register_arrival u_tile* 0] tile_mean tile_count
+set reference_pin "the ideal clock"
+set reference_arrival $top_mean
+set reference_mean $top_mean
 if {[setting CLOCK_TREE 1]} {
     if {![info exists ::port_reference_arrival]} {
         fail "the SDC set no reference register for the port budgets"
     }
     lassign $::port_reference_arrival reference_pin reference_arrival reference_mean
-} else {
-    set reference_pin "the ideal clock"
-    set reference_arrival $top_mean
-    set reference_mean $top_mean
 }
 # In mode func the mean is measured here again, over the same registers as the SDC's
 if {$mode eq "func"} {
