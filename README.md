@@ -106,6 +106,10 @@ Open:
   24.0 ps with the builder's (runs/clean-build-01.rst).
 - The top's functional SDC keeps one exception, the setup of `scan_in`,
   whose structure `scripts/check_scan_ports.tcl` proves on each level.
+- `flow/top/clock.tcl` repeats the builder's call of `flow/cts.tcl` and the
+  small placement procedures of `flow/tile/clock.tcl`. They are left as they
+  are, because moving them into a shared file would rerun both levels' trees
+  under the clean build that is under way.
 - This is not yet release 1.0: the hand-off views and integration notes
   still carry the figures of the earlier builds.
 
