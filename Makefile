@@ -348,7 +348,7 @@ endif
 # and without supplies and physical cells, SDCs
 # The views are made again once the routed database exists, so make is called anew. Each
 # Liberty is then held to the level's own timing on the routed database, one session a corner,
-# and the LEF's pins to the interface's order.
+# and the LEF's pins to the pin order of the integration notes.
 VIEWS := $(BUILD)/views
 views: $(BUILD)/6_final.gds $(BUILD)/6_final.spef
 	$(MAKE) LEVEL=$(LEVEL) THREADS=$(THREADS) abstract

@@ -189,7 +189,7 @@ been made yet, the row says so.
      - The tile port budgets (533 and 356 ps) add up to the period and leave
        no room for uncertainty and OCV on a path that uses both.
      - moderate
-     - None in the budgets, which are the specification's 60/40 split. Each
+     - None in the budgets, which are the interface specification's 60/40 split. Each
        level's own timing counts its 27 ps and its derates inside its share,
        and the tile's ports are registered on both sides, so a real path
        uses little of either share. Flat timing is the check of the sum.

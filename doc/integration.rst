@@ -3,11 +3,12 @@ Nkongsamba-FMB integration notes
 
 Nkongsamba-FMB is the Fused-MBConv engine of the NPU, which carries four of
 them. Each engine is one ASAP7 hard macro, ``fmb_top``, with one clock,
-``clk``, at 889 ps (1.125 GHz). Inside it eight hardened tiles (``fmb_tile``)
-stand on both sides of a spine of eleven SRAMs. Three 128-bit valid/ready
-streams on the south edge connect it to the NPU scratchpad, which abuts that
-edge. Each figure below names the run that measured it, on the last
-signed-off databases (tile of commit 4cf4a57, top of commit ffd4797).
+``clk``, at 889 ps (1.125 GHz). Inside it, hardened tiles (``fmb_tile``)
+stand on both sides of a spine of SRAMs (see the specification, section
+Floorplan). Its streams on the south edge connect it to the NPU scratchpad,
+which abuts that edge. Each figure below names the run
+that measured it, on the last signed-off databases (tile of commit 4cf4a57,
+top of commit ffd4797).
 
 Views
 -----
@@ -23,8 +24,7 @@ File                                     Contents
                                          ships only their LEF
 ``fmb_top.lef``                          abstract: outline, signal and supply pins, obstructions on M1 to M9 over
                                          the whole core
-``fmb_top_SS.lib`` (``_TT``, ``_FF``)    timing model at SS (0.63 V, 100 C), TT and FF, one timing session a
-                                         corner
+``fmb_top_SS.lib`` (``_TT``, ``_FF``)    timing model at SS, TT and FF, one timing session a corner
 ``fmb_top_SS.spef`` (``_TT``, ``_FF``)   parasitics, the same three times, since the kit has one set of extraction
                                          rules
 ``fmb_top.v``                            netlist of the logic, without supplies, fill and taps
@@ -45,25 +45,25 @@ in this order, since the top's layout takes in the tile's. Each call writes
 the LEF and both netlists once and a Liberty and SPEF at each corner, in one
 OpenROAD session a corner. It then checks each Liberty against the level's
 own timing (``scripts/liberty_check.tcl``) and the LEF's pins against the
-interface's order (``scripts/pin_order.py``), and fails if either check
-fails.
+order given under Pin order (``scripts/pin_order.py``), and fails if either
+check fails.
 
 Each Liberty is written by ``write_timing_model`` from the functional SDC,
 with clocks propagated through the built tree. The SDC is read without its
 driving cells, which the model would otherwise count into every arc. The
-model holds no derate, so the NPU's own OCV derates must be applied to it (we
-sign off with 5%, and 10% on the SRAMs). The SRAMs have a typical view only,
-which is used at every corner. No port path passes through an SRAM, so the
-port arcs do not rest on that view. VDD and VSS appear in the Liberty as
-inputs without arcs.
+model holds no derate, so the NPU's OCV derates must be applied to it (the
+specification gives those of sign-off, section Clocking). The SRAMs have a
+typical view only, which is used at every corner. No port path passes
+through an SRAM, so the port arcs do not rest on that view. VDD and VSS
+appear in the Liberty as inputs without arcs.
 
-The SDC files take the port budgets' reference from ``port_reference clk``
-in ``fmb_top_reference.tcl``, which they source from ``constraints/``. Read
-with the engine as a macro, it calls ``at_mean_arrival clk`` from the
-sign-off command's SDC procedures (``/opt/signoff/sdc.tcl``), which returns
-``-clock clk -reference_pin`` of the register nearest the top's mean clock
-arrival. Read flat, with ``::tile_instances`` naming the tiles, it picks the
-top register nearest the mean of the top's own registers. Without those
+The SDC files take the port budgets' reference (see the specification,
+section Reference edge) from ``port_reference clk`` in
+``fmb_top_reference.tcl``, which they source from ``constraints/``. Read with
+the engine as a macro, it calls ``at_mean_arrival clk`` from the sign-off
+command's SDC procedures (``/opt/signoff/sdc.tcl``), which returns ``-clock
+clk -reference_pin`` of the register nearest the top's mean clock arrival.
+Read flat, it needs ``::tile_instances`` to name the tiles. Without those
 procedures, the same options can name such a register directly.
 
 Outline and orientation
@@ -80,11 +80,18 @@ and its supply pins are on M9.
 Pin order
 ---------
 
-The interface specification (section Pin order) gives the order. The tables
-below are printed from the final LEF by ``python3 scripts/pin_order.py
-build/top/views/fmb_top.lef``, which fails if any pin is out of that order,
-off its pitch or on another layer. Positions are the pins' centres, measured
-from the engine's origin.
+The three stream buses share the south edge, where the scratchpad abuts, and
+are interleaved byte by byte from the west end. Byte 0 of ``act_data`` comes
+first, then byte 0 of ``wgt_data`` and byte 0 of ``out_data``, then byte 1 of
+each, up to byte 15. Within a byte the bits rise from west to east. The six
+handshake pins sit between bytes 7 and 8, since each of them steers all 128
+flops of its stream's skid buffer. On the west edge the clock sits in the
+middle of its group, with a free slot on each side of it.
+
+The tables below are printed from the final LEF by ``python3
+scripts/pin_order.py build/top/views/fmb_top.lef``, which fails if any pin is
+out of this order, off its pitch or on another layer. Positions are the pins'
+centres, measured from the engine's origin.
 
 South edge, M5, 0.384 um pitch, centred on the edge, west to east:
 
@@ -147,8 +154,7 @@ Slots       Pins                            x (um)
 382 to 389  out_data[120] to out_data[127]  156.588 to 159.276
 ==========  ==============================  ==================
 
-West edge, M4, 0.48 um pitch, south to north, with a free slot on each side of
-the clock:
+West edge, M4, 0.48 um pitch, south to north:
 
 ========  ===========================  ================
 Slots     Pins                         y (um)
@@ -170,9 +176,10 @@ Clock
 ``clk`` is the only clock. Its pin loads the NPU's tree with 21.6 fF at SS
 (22.1 fF at FF). Inside, the engine's own tree reaches the top's registers,
 the SRAMs and the eight tiles' clock pins, and each tile's tree continues to
-its registers. The Liberty's clock arcs give the earliest and latest clock
-edge after the pin, and the port budgets count from the mean arrival at the
-top's own registers:
+its registers (see the specification, section Clocking). The Liberty's clock
+arcs give the earliest and latest clock edge after the pin. The mean arrival
+at the top's own registers is the reference of the port budgets (see the
+interface specification, section Port timing).
 
 ======  ====================  ====================  ====================  ======================
 Corner  Earliest sink (ps)    Latest register (ps)  Registers' mean,      Registers' mean, as
@@ -190,16 +197,16 @@ Liberty counts without the tile's own insertion. On the same terms the top's
 own registers start at 493.0 ps at SS. The last column comes from the final
 report of the top's build (top-swap-01), where sign-off drives ``clk`` with
 a BUFx4, and there the registers span 525.5 to 682.0 ps at SS (156.5 ps).
-The NPU's tree must clock the scratchpad's
-registers together with the engine's own registers, that is, it must bring
-``clk`` to the engine's pin earlier by the mean (554.8 ps at SS, 353.7 ps at
-FF). The port budgets below assume this.
+The NPU's tree must clock the scratchpad's registers together with the
+engine's own registers. It must therefore bring ``clk`` to the engine's pin
+earlier by the registers' mean with an ideal edge, the third column. The
+port budgets below assume this.
 
 Port budgets
 ------------
 
-Every functional port of the top is registered inside the engine, and the
-outside gets 40% of the period.
+The budgets of the interface specification (section Port timing) are set as
+these delays.
 
 ==========================================  =====  =======================  =======================
 Ports                                       Mode   Input delay, max / min   Output delay, max / min
@@ -209,13 +216,10 @@ Ports                                       Mode   Input delay, max / min   Outp
 every port                                  shift  4.0 / 0 ns               4.0 / 0 ns
 ==========================================  =====  =======================  =======================
 
-The delays count from the mean clock arrival at the top's own registers.
 Sign-off drives each input with a BUFx4 and loads each output with 10 fF,
-with 27 ps of setup and 8 ps of hold uncertainty. The setup of ``scan_in`` is
-left to the shift mode, because ``scan_in`` reaches only the scan inputs of
-flops, which no flop takes while ``scan_en`` is low. With these budgets the
-worst port paths had these slacks, timed with sign-off's SDC on the routed
-top (views-check-01):
+with the uncertainties of the specification (section Clocking). With these
+budgets the worst port paths had these slacks, timed with sign-off's SDC on
+the routed top (views-check-01):
 
 =============  ======  ================  ==========
 Path           Corner  Port              Slack (ps)
@@ -237,33 +241,17 @@ outputs against its Liberty is optimistic by that much.
 Reset
 -----
 
-``rst_n`` is synchronous to ``clk`` and active low. It passes through two
-register stages in the top and one at each tile's input, as the interface
-specification explains (section Reset). Let A be the first edge at which
-``rst_n`` is sampled low, and R the first edge at which it is sampled high
-again.
-
-=================================  ==================================  ==================================================
-Port                               From the cycle after A              After R
-=================================  ==================================  ==================================================
-``wgt_ready``                      low                                 high in the cycle before R + 4, so a waiting word
-                                                                       moves at R + 4
-``act_ready``                      low                                 high once a layer is open and takes rows
-``out_valid``                      low                                 high once a beat is ready
-``stat_busy``, ``stat_error``      low                                 as the layer protocol sets them
-=================================  ==================================  ==================================================
-
-A reset closes the layer and drops any partial packet, row or output beat,
-a word that moves at A included. SRAM contents are undefined after it, so
-the NPU starts the layer again with its configuration, scales and projection
-weights.
+A reset closes the open layer and leaves the SRAM contents undefined. After
+it the NPU must start the layer again with its configuration, scales and
+projection weights. What a reset clears is given in the specification
+(section Reset), and the ports' timing around it, including the first weight
+word that it accepts, in the interface specification (section Reset).
 
 Scan
 ----
 
-Every flop is a scan flop, stitched into 18 chains of at most 1,408 flops.
-Chains 2t and 2t + 1 run through tile t, and chains 16 and 17 through the
-top's own registers.
+Every flop is a scan flop, stitched into the chains that the interface
+specification lists (section Top ports), with at most 1,408 flops in a chain.
 
 ============  ========================  =====  ========================
 Chains        Registers                 Count  Flops
@@ -272,12 +260,9 @@ Chains        Registers                 Count  Flops
 16, 17        the top's own             2      1,408 and 1,407
 ============  ========================  =====  ========================
 
-The chains shift one bit a cycle while ``scan_en`` is high, at 100 MHz
-(mode ``shift``, ``clk`` at 10 ns). ``scan_in[17:0]`` is read only while
-``scan_en`` is high, and ``scan_out[17:0]`` is the end of each chain ANDed
-with ``scan_en``, so it is low in functional operation. A full load takes
-1,408 cycles. Both modes meet setup at SS and hold at FF at both levels
-(tile-signoff-01, top-signoff-02). A simulation of the routed netlists
+The chains shift one bit a cycle in mode ``shift`` (see the specification,
+section Modes), and a full load takes 1,408 cycles. Both modes meet setup at
+SS and hold at FF at both levels (tile-signoff-01, top-signoff-02). A simulation of the routed netlists
 shifted a pattern through all 18 chains and 23,335 flops intact (``make
 checks`` in top-signoff-02).
 
@@ -294,10 +279,9 @@ VDD  M9     14      1.6         x = 3.6, 11.6, 28.6, 36.6, 53.6, 61.6, 78.6, 86.
 VSS  M9     14      1.6         x = 7.6, 15.6, 32.6, 40.6, 57.6, 65.6, 82.6, 90.6, 107.6, 115.6, 132.6, 140.6, 157.6, 165.6
 ===  =====  ======  ==========  ===========================================================================================
 
-The bumps are the feed points. They stand on a 25 um checkerboard centred on
-the engine, 7 columns by 19 rows with centres at x = 9.6 + 25c and
-y = 10.16 + 25r um, VDD where c + r is even (67 bumps) and VSS elsewhere
-(66). A 16 um pad lands on two straps of its own rail, VDD at x - 6 and
+The supply is fed from bumps on a 25 um checkerboard centred on the engine,
+7 columns by 19 rows with centres at x = 9.6 + 25c and y = 10.16 + 25r um,
+VDD where c + r is even (67 bumps) and VSS elsewhere (66). A 16 um pad lands on two straps of its own rail, VDD at x - 6 and
 x + 2 um and VSS at x - 2 and x + 6 um, and sign-off feeds each strap at
 y - 4 and y + 4 um. The grid stage writes these 532 points to
 ``signoff/fmb_top_bumps.toml``, which sign-off reads.
@@ -313,22 +297,29 @@ of which the tiles and SRAMs       124.0 mW, an estimate        top-signoff-02
 leakage                            1.48 mW                      top-signoff-02
 =================================  ===========================  ===============
 
-The drop limit is 3% per rail, shared as 1% in the tile and 2% at the top,
-because the two drops add. The activity comes from the workload run of the
-testbench. The SRAMs are counted at 2.0 mW for each 256x128, 1.2 mW for each
-256x64 and 0.8 mW for the 256x32, 19.2 mW in all. These are estimates,
-because the kit's SRAM views are abstract, and so are the power and the top's
-drop, which rest on them.
+The drop limits are those of the specification (section Power). The activity
+comes from the workload run of the testbench. The SRAMs are counted at the
+power below, which is estimated because the kit's SRAM views are abstract.
+The power and the top's drop rest on these figures, so they are estimates as
+well.
+
+=======================  =====  ============  ===========
+SRAM                     Count  Power each    Total
+=======================  =====  ============  ===========
+256x128                  8      2.0 mW        16.0 mW
+256x64                   2      1.2 mW        2.4 mW
+256x32                   1      0.8 mW        0.8 mW
+All SRAMs                11                   19.2 mW
+=======================  =====  ============  ===========
 
 Throughput
 ----------
 
-On the sustained workload (32 input, 128 expanded and 32 output channels,
-rows of 64 pixels, four rows) the engine ran at 97.18% of its peak expansion
-MACs, 9,437,184 MACs in 93,379 cycles at 104 MACs a cycle, against a target
-of 95%. The figure comes from the testbench's ``+test=workload`` run in the
-bench check of top-signoff-02. The weight stream sets the pace, because each
-pass needs a 289-word packet.
+On the sustained workload (see the specification, section Layer shapes) the
+engine ran at 97.18% of its peak expansion MACs, in 93,379 cycles, against the
+95% target of the specification (section Throughput). The figure comes from the
+testbench's ``+test=workload`` run in the bench check of top-signoff-02. The
+weight stream sets the pace, as the specification's estimate shows.
 
 What was not checked
 --------------------
@@ -338,9 +329,9 @@ What was not checked
 - Scan shift in the Liberty. The model is the functional mode's, so
   ``scan_en`` and ``scan_out`` have no arcs and ``scan_in`` has hold arcs
   only. The shift mode is timed in each level's sign-off.
-- The SRAMs' timing at SS and FF. Their typical view is used at every
-  corner with a 10% derate, so the top's internal slack (+8.8 ps at SS, on a
-  path into ``row_sram[3]``, top-signoff-02) is an estimate.
+- The SRAMs' timing at SS and FF. Their typical view stands in at every
+  corner (see Views), so the top's internal slack (+8.8 ps at SS, on a path
+  into ``row_sram[3]``, top-signoff-02) is an estimate.
 - The SRAMs' layout. Their GDS cells are empty, so DRC and LVS of the engine
   cover everything but the SRAMs themselves.
 - Dynamic IR drop. Only the static drop was analysed.

@@ -20,8 +20,8 @@ SCAN_CHAINS    18       8 x TILE_CHAINS + TOP_CHAINS, the width of the top's sca
 =============  =======  =====================================================
 
 EXP_PES is set in ``rtl/fmb_params.vh``, which the RTL and the testbench
-include. Its value is chosen from the cell count of the first synthesis, as
-the specification explains.
+include. Its value is chosen from the cell count of the first synthesis (see
+the specification, section EXP_PES).
 
 Top ports
 ---------
@@ -29,7 +29,7 @@ Top ports
 =============  =========  =====  ======  ================================================
 Port           Direction  Width  Edge    Meaning
 =============  =========  =====  ======  ================================================
-clk            in         1      west    the only clock, 889 ps in mode ``func``
+clk            in         1      west    the only clock
 rst_n          in         1      west    synchronous reset, active low
 scan_en        in         1      west    scan shift enable, low in functional operation
 scan_in        in         18     west    scan chain inputs
@@ -52,50 +52,8 @@ Scan chains ``2t`` and ``2t + 1`` belong to tile ``t`` (t = 0 to 7), and chains
 chains is tied low. The chains are stitched after synthesis, and every
 ``scan_out`` is then the end of its chain ANDed with ``scan_en``. ``scan_in`` is
 read only while ``scan_en`` is high. With ``scan_en`` low every scan flop takes
-its functional input and every ``scan_out`` is low.
-
-Pin order
-~~~~~~~~~
-
-The three stream buses share the south edge, where the scratchpad abuts, and
-are interleaved byte by byte from the west end: byte 0 of ``act_data``, byte 0
-of ``wgt_data``, byte 0 of ``out_data``, then byte 1 of each, up to byte 15.
-Within a byte the bits rise from west to east. The six handshake pins sit
-between bytes 7 and 8, since each of them steers all 128 flops of its stream's
-skid buffer. The pins are on M5 at a pitch of 0.384 um, centred on the edge.
-
-==========================================  ======================================
-Slots, west to east                         Pins
-==========================================  ======================================
-24b to 24b + 7, for b = 0 to 7              act_data[8b] to act_data[8b + 7]
-24b + 8 to 24b + 15, for b = 0 to 7         wgt_data[8b] to wgt_data[8b + 7]
-24b + 16 to 24b + 23, for b = 0 to 7        out_data[8b] to out_data[8b + 7]
-192 to 197                                  act_valid, act_ready, wgt_valid,
-                                            wgt_ready, out_valid, out_ready
-24b + 6 to 24b + 13, for b = 8 to 15        act_data[8b] to act_data[8b + 7]
-24b + 14 to 24b + 21, for b = 8 to 15       wgt_data[8b] to wgt_data[8b + 7]
-24b + 22 to 24b + 29, for b = 8 to 15       out_data[8b] to out_data[8b + 7]
-==========================================  ======================================
-
-For example, slots 0 to 7 are ``act_data[0]`` to ``act_data[7]``, slot 24 is
-``act_data[8]``, slot 198 is ``act_data[64]`` and the last, slot 389, is
-``out_data[127]``.
-
-Clock, reset, scan and status pins are on the west edge on M4, within the
-south band's height, with the clock in the middle of the group and a free
-slot on each side of it.
-
-==========================================  ======================================
-Slots, south to north                       Pins
-==========================================  ======================================
-0, 1                                        stat_busy, stat_error
-2 to 19                                     scan_out[0] to scan_out[17]
-20                                          free
-21                                          clk
-22                                          free
-23, 24                                      rst_n, scan_en
-25 to 42                                    scan_in[0] to scan_in[17]
-==========================================  ======================================
+its functional input and every ``scan_out`` is low. The pin order of both
+edges is given in the integration notes (section Pin order).
 
 Stream transfers
 ~~~~~~~~~~~~~~~~
@@ -103,18 +61,18 @@ Stream transfers
 A word moves on a rising edge of ``clk`` at which valid and ready are both
 high. Every stream is registered on both sides inside the engine. The ready
 outputs and ``out_valid`` come straight from registers and never depend
-combinationally on an input. A source may raise valid at any time and must then hold valid and
-data until the transfer. ``out_data`` holds its value while ``out_valid`` is
-high and ``out_ready`` is low.
+combinationally on an input. A source may raise valid at any time and must
+then hold valid and data until the transfer. ``out_data`` holds its value
+while ``out_valid`` is high and ``out_ready`` is low.
 
 Port timing
 ~~~~~~~~~~~
 
-Every budget counts from one reference edge, the mean clock arrival at the
-top's own registers. These are the registers of ``fmb_top`` outside the
-tiles, without the clock gates, and each arrival is taken midway between its
-early and late value at the corner. The Nkongsamba-FMB integration notes
-give the arrival at each corner.
+Every functional port is registered inside the engine, and the outside of the
+engine gets 40% of the period. Every budget counts from one reference edge,
+the mean clock arrival at the top's own registers, which the specification
+defines (section Reference edge). The integration notes give its arrival at
+each corner (section Clock).
 
 ======================================  ======  =====================================================
 Ports                                   Mode    Budget outside the engine, from the reference edge
@@ -125,13 +83,13 @@ Ports                                   Mode    Budget outside the engine, from 
 ``scan_en``                             func    held low
 ``scan_in``                             func    hold as the stream inputs, setup in ``shift`` only
 ``scan_out``, ``stat_``                 func    as the stream outputs
-every input and output                  shift   4 ns, with ``clk`` at 10 ns
+every input and output                  shift   4 ns
 ======================================  ======  =====================================================
 
-On a tile port the top has 533 ps and the tile 356 ps of the 889 ps period,
-each counted from its own registers' mean clock arrival, with minimum input
-and output delays of 0 ps. Each level's share includes its own uncertainty
-and derates.
+On a tile port path the top has 60% of the period (533 ps) and the tile 40%
+(356 ps), each counted from the mean clock arrival at its own registers, with
+minimum input and output delays of 0 ps. Each level's share includes its own
+uncertainty and derates.
 
 Weight-stream packets
 ---------------------
@@ -142,7 +100,7 @@ Every packet starts with a header word, followed by ``length`` payload words.
 Bits       Field       Meaning
 =========  ==========  ====================================================
 [3:0]      type        1 configuration, 2 scales, 3 projection weights,
-                       4 expansion weights; any other value is unknown
+                       4 expansion weights, and any other value is unknown
 [15:4]     (ignored)
 [27:16]    length      payload words that follow the header
 [127:28]   (fields)    configuration fields, ignored in other types
@@ -181,9 +139,9 @@ Expansion-weight packet (type 4, length ``9 x cin``). Payload word
 (``ky`` and ``kx`` from 0 to 2, row above first, left column first). Byte ``p``
 (p below EXP_PES) is the weight of expanded channel ``pass x EXP_PES + p``.
 Bytes at and above EXP_PES, and bytes of channels at or above ``e``, are
-ignored. A layer takes ``h x (w / 8) x passes`` of these packets: for each
-output row, for each strip of eight pixels from the left, one packet for each
-pass in order.
+ignored. A layer takes ``h x (w / 8) x passes`` of these packets. They come
+row by row and, within a row, strip by strip from the left, with one packet
+for each pass of the strip in order.
 
 Layer protocol
 ~~~~~~~~~~~~~~
@@ -211,13 +169,13 @@ unknown type   error                       error                       error    
 =============  ==========================  ==========================  =========================  ===================================
 
 A packet with a known type but a length other than the one above is an error
-in every state. A configuration that arrives in ``tail`` is judged, for its
-length and its fields, only after its wait. A configuration with any field out of range is an error and
+in every state. A configuration with any field out of range is an error and
 opens no layer. On an error the decoder sets ``stat_error`` and discards the
 header and the ``length`` words that follow it, at one word a cycle. Its
 state is unchanged. A configuration that meets a layer in ``tail`` holds the
-stream until the layer's last output beat has been sent. The port's skid
-buffer can still take up to two words behind it before ``wgt_ready`` falls.
+stream until the layer's last output beat has been sent, and only then is it
+judged for its length and its fields. The port's skid buffer can still take
+up to two words behind it before ``wgt_ready`` falls.
 Scales and projection weights may be sent several times in ``setup``, and the
 last write of an entry holds. An expansion-weight packet waits, with
 ``wgt_ready`` low, until one of the two weight buffers is free.
@@ -240,10 +198,10 @@ A layer's input is ``h`` rows, sent in order from row 0. Row ``y`` is
 ``cin x words`` words, and word ``c x words + k`` holds pixels ``16k`` to
 ``16k + 15`` of channel ``c``, pixel ``16k + i`` in byte ``i``. Bytes for
 pixels at or above ``w`` are ignored. The stream takes rows only while a layer
-is open and some of its rows have not arrived. Row ``y`` goes to row bank
-``y mod 4``, and waits (``act_ready`` low) until the row that it replaces is no
-longer needed. The first row of the next layer waits for that layer's
-configuration.
+is open and some of its rows have not arrived. A row waits (``act_ready``
+low) until the row that it replaces in the row banks (see the specification,
+section Address maps) is no longer needed. The first row of the next layer
+waits for that layer's configuration.
 
 Output beats
 ------------
@@ -256,19 +214,21 @@ byte ``t`` (or ``8 + t``). Each byte is the requantized INT8 output.
 Reset
 -----
 
-``rst_n`` passes through three register stages: two in the top and one at each
-tile's input. A reset clears every control state, the layer registers and
-``stat_error``, and drops any partial packet, row or output beat. SRAM
-contents and data registers are undefined after it.
+The register stages of ``rst_n`` and what a reset clears are given in the
+specification (section Reset). Let edge A be the first edge at which
+``rst_n`` is sampled low, and edge R the first edge at which it is sampled
+high again. A word that moves at A itself is dropped with the rest. The
+handshake outputs stay low until the tiles' reset stage has released.
 
-Let edge A be the first edge at which ``rst_n`` is sampled low. ``act_ready``,
-``wgt_ready`` and ``out_valid`` are low from the cycle after A, so a word that
-moves at A itself is dropped with the rest. Let edge R be the first edge at
-which ``rst_n`` is sampled high again. The three ports stay low until the tile
-stage has released. ``wgt_ready`` is high again in the cycle before edge R + 4,
-so a waiting word can move at R + 4. ``act_ready`` and ``out_valid`` follow
-when there is a layer to take rows for and a beat to send. ``stat_busy`` and
-``stat_error`` are low from the cycle after A.
+=================================  ==================================  ==================================================
+Port                               From the cycle after A              After R
+=================================  ==================================  ==================================================
+``wgt_ready``                      low                                 high in the cycle before R + 4, so a waiting word
+                                                                       moves at R + 4
+``act_ready``                      low                                 high once a layer is open and takes rows
+``out_valid``                      low                                 high once a beat is ready
+``stat_busy``, ``stat_error``      low                                 as the layer protocol sets them
+=================================  ==================================  ==================================================
 
 Tile ports
 ----------
@@ -291,7 +251,7 @@ dr_mult        in         16               scale multiplier of the drained value
 dr_shift       in         6                scale shift of the drained value
 dr_act_max     in         8                clipped-ReLU bound of the layer
 dr_start       in         1                first cycle of a drain
-dr_first       in         1                with dr_start: the drain loads the projection sums
+dr_first       in         1                with dr_start, the drain loads the projection sums
 dr_valid       in         1                a cycle of a real drained value
 rd_sel         in         5                output channel to read
 rd_data        out        32               projection sum of that channel
@@ -322,7 +282,7 @@ Readout. ``rd_data`` in cycle T + 2 is the sum of output channel ``rd_sel``
 from cycle T. The sums of a strip are final from cycle L + 5 on, where L is
 the last ``dr_weight`` cycle of the strip's last drain.
 
-Sequencing rules that the top keeps:
+The top keeps these sequencing rules:
 
 - ``ex_last`` of a pass comes no earlier than cycle D + 4(n - 1) of the drain
   before it, so the shadows are read before they are overwritten.
@@ -330,4 +290,6 @@ Sequencing rules that the top keeps:
   ``ex_last``.
 - A drain starts no earlier than cycle D + 4n of the drain before it.
 - The first drain of a strip starts no earlier than the last ``rd_sel`` of the
-  strip before it, and readout starts no earlier than cycle L + 5.
+  strip before it, because that drain loads the projection sums that the
+  readout is still reading.
+- The readout of a strip starts no earlier than cycle L + 5.

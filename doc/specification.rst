@@ -17,10 +17,10 @@ Dataflow
 --------
 
 Tile ``t`` owns pixel ``t`` of the strip. In every compute cycle the feeder
-sends each tile the activation byte of its own pixel, for the same input
+sends each tile the activation byte of its pixel, for the same input
 channel and tap in all tiles, and sends all tiles the same EXP_PES expansion
 weights. Each of the tile's EXP_PES expansion PEs multiplies the byte by its
-own weight and adds the product into its INT32 accumulator. The array does
+weight and adds the product into its INT32 accumulator. The array does
 8 x EXP_PES MACs a cycle, which is 104 at EXP_PES = 13.
 
 A pass computes one group of EXP_PES expanded channels for the strip. The
@@ -34,15 +34,15 @@ through the tile requantizer into eight projection PEs. Projection PE ``p``
 owns output channels 4p to 4p + 3 and does one MAC into each of its four sums
 for every drained value, so a full drain takes 4 x EXP_PES cycles (52 at
 EXP_PES = 13). The first drain of a strip loads the projection sums and later
-drains add to them. A drain never stalls once it has started, because its
+drains add to them. A drain does not stall once it has started, because its
 scales and projection weights are resident for the whole layer.
 
 After the last drain of a strip each tile holds 32 INT32 sums. The readout
 selects one output channel at a time in all eight tiles, captures the eight
 sums, and feeds them through the shared output requantizer, whose two lanes
 each take a new value every cycle. A channel therefore takes four cycles and a
-strip takes 128 cycles. Channels 2k and 2k + 1 of the eight pixels form output
-beat ``k``, so a strip leaves as 16 beats. The beat is packed with constant
+strip takes 128 cycles. The strip leaves as output beats in the format of the
+interface specification (section Output beats). A beat is packed with constant
 byte positions, one comparison for each of its eight byte pairs, because a
 variable part-select there was simulated wrongly in the synthesized netlist
 that sign-off's mutation check runs.
@@ -73,26 +73,21 @@ the last kept bit and, on an exact tie, rounds to the even neighbour. A tie
 that rounds past a limit saturates (255 x 1 / 2^1 gives 127). With S of 40
 or more an expansion value is always 0, and with S of 38 or more a projection
 value is always 0, so the RTL may clamp the shift at those values without
-changing a result. S = 0 takes the product as
-it is, so it saturates unless the product is small.
+changing a result. S = 0 takes the product as it is, so it saturates unless
+the product is small.
 
 Layer shapes
 ------------
 
-=================  ================================================================
-Parameter          Range
-=================  ================================================================
-Input channels     Cin from 1 to 56
-Expanded channels  E from 1 to 128, in ceil(E / EXP_PES) passes a strip
-Output channels    32
-Row width          W from 8 to 64 pixels, a multiple of 8
-Rows               H from 1 to 65535, stride 1, zero padding of one pixel on every side
-=================  ================================================================
-
-The output has the input's H rows and W pixels. A layer is H x W / 8 strips,
-and the weight stream carries one expansion packet for each pass of each
-strip. The layer registers hold Cin, E, W, H and act_max from the configuration
-packet until the layer's last output beat has been sent.
+A layer is set by its input channels Cin, expanded channels E, row width W,
+rows H and clipped-ReLU bound act_max, whose accepted ranges are those of the
+configuration packet (see the interface specification, section Weight-stream
+packets). Every layer has 32 output channels, stride 1 and zero padding of
+one pixel on every side, and its expanded channels are computed in
+ceil(E / EXP_PES) passes a strip. The output has the input's H rows and W
+pixels, and a layer is H x W / 8 strips. The layer registers hold Cin, E, W,
+H and act_max from the configuration packet until the layer's last output
+beat has been sent.
 
 The sustained workload is Cin = 32, E = 128, 32 output channels, W = 64 and
 H = 4. A pass is 288 cycles and a row is eight strips. At EXP_PES = 13 a strip
@@ -107,24 +102,15 @@ Sequencing
 Pass conditions
 ~~~~~~~~~~~~~~~
 
-The sequencer runs passes back to back while three conditions hold.
-
-1. A pass starts when its weights are complete in one expansion-weight buffer
-   and the input rows that it needs (rows y - 1, y and y + 1 of output row y,
-   less those outside the image) are complete in the row banks.
-2. The last MAC of a pass, which overwrites the shadows, comes no earlier than
-   cycle D + 4(n - 1) of the drain before it, where D is that drain's first
-   cycle and n its number of values. The sequencer may meet this by holding
-   the feeder in front of the last MAC or by starting the pass later, since
-   both give the same cycle for the last MAC.
-3. A drain starts no earlier than two cycles after its own pass's last MAC and
-   no earlier than cycle D + 4n of the drain before it.
-
-A fourth rule joins strips. The first drain of a strip starts no earlier than
-the last channel select of the previous strip's readout, because that drain
-loads the projection sums that the readout is still reading. The readout of a
-strip starts no earlier than five cycles after the last projection word of the
-strip's last drain.
+The sequencer runs passes back to back. A pass starts when its weights are
+complete in one expansion-weight buffer and the input rows that it needs
+(rows y - 1, y and y + 1 of output row y, less those outside the image) are
+complete in the row banks. The last MAC of each pass, the drains and the
+readouts are then timed by the sequencing rules of the tile ports (see the
+interface specification, section Tile ports). The last MAC of a pass may be
+held back for the drain before it either by holding the feeder in front of
+the last MAC or by starting the pass later, since both give the same cycle
+for the last MAC.
 
 Partial passes
 ~~~~~~~~~~~~~~
@@ -132,29 +118,23 @@ Partial passes
 Where EXP_PES does not divide E, the last pass of every strip is partial, with
 n = E - (passes - 1) x EXP_PES real channels. The feeder drives the weight
 bytes of the unused PEs to zero, and the drain takes only the n real values in
-4n cycles, with ``dr_valid`` high for exactly those cycles. The tile takes a
-shadow and updates its projection sums only under ``dr_valid``, so an unused
-shadow is never added, whatever it holds. A scale or projection address is
-never formed for a channel at or above E. A partial pass still computes for
-9 x Cin cycles.
+4n cycles. The tile takes a shadow and updates its projection sums only under
+``dr_valid``, so an unused shadow is not added, whatever it holds. A scale or
+projection address is never formed for a channel at or above E. A partial
+pass still computes for 9 x Cin cycles.
 
 Timing at the tile ports
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-All cycle numbers below are counted at the tile ports, with the rules of the
-interface specification (section Tile ports). The top launches ``ex_``, ``dr_``
-and ``rd_`` from one broadcast register bank, so these rules hold at the
-broadcast registers as well.
+All cycle numbers below are counted at the tile ports, with the timing and
+the rules of the interface specification (section Tile ports). The top
+launches ``ex_``, ``dr_`` and ``rd_`` from one broadcast register bank, so
+these rules hold at the broadcast registers as well. For a strip whose last
+drain starts in cycle D with n values, they give the following cycles.
 
 ========================================  ===============================================
 Event                                     Cycle
 ========================================  ===============================================
-Last MAC of a pass (``ex_last``)          T
-Shadows hold the pass                     from edge T + 3
-Drain of that pass starts                 D, no earlier than T + 2
-Shadow of value e is read                 edge D + 4e + 2
-Projection word of value e and sum j      D + 4e + 4 + j
-Last ``dr_valid`` cycle                   D + 4n - 1
 Last projection word of the drain (L)     D + 4n + 3
 First ``rd_sel`` of the readout           L + 5 = D + 4n + 8, at the earliest
 Last ``rd_sel`` of the readout            D + 4n + 135, at the earliest
@@ -195,10 +175,10 @@ Steady state of the sustained workload
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 At Cin = 32 a pass is 288 cycles and a full drain 52. Each drain ends more
-than 230 cycles before the next pass's last MAC, so condition 2 never waits.
-Each expansion packet is 289 words, so in steady state a pass waits one cycle
-for its weights. The array then runs at 288 / 289 of its peak, times the
-partial-pass ceiling of 128 / 130.
+than 230 cycles before the next pass's last MAC, so no last MAC waits for a
+drain. Each expansion packet is 289 words, so in steady state a pass waits
+one cycle for its weights. The array then runs at 288 / 289 of its peak,
+times the partial-pass ceiling of 128 / 130.
 
 The readout window after a strip is 9 x Cin - 4n cycles, from the end of the
 last drain to the earliest start of the next strip's first drain. At Cin = 32
@@ -211,16 +191,15 @@ Back-pressure and layer boundaries
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The readout issues a channel select only when the output buffer has room for
-the beats that it completes, so the requantizer pipeline never stalls. When
-``out_ready`` stays low the readout stops, and by the fourth rule the next
-strip's first drain waits for it. The array then stops at condition 2. No data
-is lost at any point of a stall.
+the beats that it completes, so the requantizer pipeline does not stall. When
+``out_ready`` stays low the readout stops, and the next strip's first drain
+waits for it. The array then stops, because each pass's last MAC waits for
+the drain before it. No data is lost at any point of a stall.
 
-A configuration that arrives while a layer is in its tail waits until the last
-output beat of that layer has been sent, as the interface specification states
-(section Layer protocol). No drain, readout or pass of the old layer can then
-still be running, so the new layer's scale and projection writes never meet a
-read of the old layer.
+A configuration that meets a layer in its tail is held back by the decoder
+(see the interface specification, section Layer protocol). No drain, readout
+or pass of the old layer can then still be running, so the new layer's scale
+and projection writes never meet a read of the old layer.
 
 Memories
 --------
@@ -244,18 +223,17 @@ Address maps
 ==========================  =========================================================================
 Memory                      Address map
 ==========================  =========================================================================
-Row banks                   Row y is in bank y mod 4. Word c x ceil(W / 16) + k holds pixels 16k to
-                            16k + 15 of channel c, pixel 16k + i in byte i, so a row takes
-                            Cin x ceil(W / 16) words (224 at most).
+Row banks                   Row y is in bank y mod 4, with its words in the order of the activation
+                            stream (see the interface specification, section Activation rows).
 Expansion-weight buffers    Buffer b is banks 2b and 2b + 1 (512 words). Word a = 9c + tap of a pass
-                            is in bank 2b + a[8] at address a[7:0] and holds byte p for PE p. A pass
-                            needs 9 x Cin words (504 at most).
+                            is in bank 2b + a[8] at address a[7:0] and holds byte p for PE p.
 Projection-weight banks     One 512 x 64 memory. Word 4 x ch + j (ch the expanded channel, j from 0 to
-                            3) is in bank j mod 2 at address 2 x ch + j / 2, and byte p of it is the
-                            weight to output channel 4p + j. Payload word k of a projection packet
-                            writes address k of both banks at once.
-Scale table                 Entry i at address i. Entries 0 to 127 are expanded channels, 128 to 159
-                            output channels. M is in bits [15:0] and S in bits [21:16].
+                            3) is in bank j mod 2 at address 2 x ch + j / 2, and is sent as
+                            ``dr_weight`` for sum j (see the interface specification, section Tile
+                            ports). Payload word k of a projection packet writes address k of both
+                            banks at once.
+Scale table                 Entry i, in the layout of the scale packet (see the interface
+                            specification, section Weight-stream packets), is at address i.
 ==========================  =========================================================================
 
 Buses and access schedule
@@ -282,13 +260,13 @@ not being read, and waits while both are in use. Scale and projection writes
 happen only in setup, when no drain or readout of any layer is running. The
 drains and the readout never read the scale table at the same time, because a
 strip's readout ends before the next strip's first drain starts. Within a
-drain the scale read of value e is in cycles D + 4e to D + 4e + 3 and the
-projection reads of the same value in cycles D + 4e + 4 to D + 4e + 7, on
-their own buses.
+drain the scale read of a value and the projection reads of the same value
+fall in different cycles, as on the tile ports (see the interface
+specification, section Tile ports), and use their own buses.
 
-The decoder takes a scale word at most every fourth cycle, since the scale
-table is written one entry a cycle. The scale packet of a full layer (40 words)
-therefore takes about 160 cycles.
+At the decoder's rate for scale words (see the interface specification,
+section Layer protocol), the scale packet of a full layer (40 words) takes
+about 160 cycles.
 
 A single merged read bus in each SRAM column would not serve. In the sustained
 workload the east column then had to deliver an expansion-weight word every
@@ -351,11 +329,12 @@ Layer registers, buffer and row status (an estimate)                            
 Total                                                                                  1,099   712 in the channel
 =====================================================================================  ======  ==================
 
-The scale write bus stays south of the cut. We count the vertical tracks at
-75%, since the global router keeps a quarter of each layer back, and plan at
-85% of that, because part of the count is an estimate and the feeder's cells
-use M2 and M3 for pin access at the cut. The power straps take 10% of M5 and
-22% of M7 in the channel, and 4% of M5 and 22% of M7 over the SRAM columns.
+The scale write bus stays south of the cut. The vertical tracks are counted
+at 75%, since the global router keeps a quarter of each layer back, and the
+channel is planned at 85% of that, because part of the count is an estimate
+and the feeder's cells use M2 and M3 for pin access at the cut. The power
+straps take 10% of M5 and 22% of M7 in the channel, and 4% of M5 and 22% of
+M7 over the SRAM columns.
 The channel then offers 37.3 tracks a micron on M3, M5 and M7, so its 712
 nets need 19.10 um. The two SRAM columns offer 684 tracks on M5 and M7 for
 the 387 trunk nets.
@@ -395,40 +374,39 @@ The top's first synthesis gave 27,252 cells (2,918 flops, 22 clock gates)
 against the estimate of 15,000, and the netlist of top-place-04, after the
 RTL's changes for placed timing, 21,622 cells with 2,815 flops. The south
 band is rounded to the 2.16 um grid, so the own region starts placement at
-54.3% rather than 54%. The die is tall because the tile
-is 1:2 with its pins on a long edge and all eight tiles face one spine. The
+54.3% rather than 54%. The die is tall because the tile is 1:2 with its pins
+on a long edge and all eight tiles face one spine. The
 east SRAM column is 420 um tall and the west one 378 um, so both fit beside
 the 446.04 um tile stack with 2.16 um under, between and over the SRAMs.
 
 Clocking
 --------
 
-There is one clock domain, ``clk``, at 889 ps in mode ``func``. Setup is met at
-SS (0.63 V, 100 C) with 5% OCV and 27 ps of uncertainty, and hold at FF with
-8 ps. The clock enters on the west edge at the height of the south band. A
-trunk of placed buffers carries it up the central channel and splits at the
-middle of the tile stack. Each tile has a tree of its own below its clock
+There is one clock domain, ``clk``. Sign-off applies 5% OCV, and 10% on the
+SRAMs. Setup is met at SS (0.63 V, 100 C) with 27 ps of uncertainty, and hold
+at FF with 8 ps. The clock enters on the west edge at the height of the south
+band. A trunk of placed buffers carries it up the central channel and splits
+at the middle of the tile stack. Each tile has a tree of its own below its clock
 pin, and the top's registers hang in groups below taps on the trunk, on
 trees that the tree builder makes. The top's clock script
 (``flow/top/clock.tcl``) finds every position below from the floorplan, so
 none is typed in.
 
-Port budgets
-~~~~~~~~~~~~
+Reference edge
+~~~~~~~~~~~~~~
 
-The stream ports' budgets count from the mean clock arrival at the top's own
-registers, the registers of ``fmb_top`` outside the tiles without the clock
-gates, each taken midway between its early and late arrival at the corner.
-The top's SDC takes this reference from ``port_reference``
+The port budgets, which the interface specification gives (section Port
+timing), count from the mean clock arrival at the top's own registers. These
+are the registers of ``fmb_top`` outside the tiles, without the clock gates,
+and each arrival is taken midway between its early and late value at the
+corner. The top's SDC takes this reference from ``port_reference``
 (``constraints/fmb_top_reference.tcl``). At the top, where each tile is a
 macro, that is ``at_mean_arrival``, and the top's Liberty views are written
 from the same SDC. A flat timing run also holds the tiles' registers, and
 ``at_mean_arrival`` would take the mean of all of them. The flat check
 therefore names the tiles, ``port_reference`` then picks the top register
 nearest the top's own mean, and the check fails when that register lies
-more than 5 ps from it. On a tile port path the top has 60% of the period
-(533 ps) and the tile 40% (356 ps), each counted from its own registers and
-each holding its own uncertainty and derates.
+more than 5 ps from it.
 
 Top trunk
 ~~~~~~~~~
@@ -450,7 +428,7 @@ root                   middle of the band below the tiles (11.9 um)   BUFx16f   
 repeaters 1 and 2      at thirds from the root to the centre          BUFx16f   repeater 2, centre
 centre                 mean pin height of the four pairs (249.8 um)   BUFx16f   both splits
 splits                 mean pin height of each half's pairs           BUFx16f   four tile branches, two pair taps
-                       (137.5 and 362.1 um)                                     (southern split: the band tap too)
+                       (137.5 and 362.1 um)                                     (the southern split also the band tap)
 pair taps              each pair's pin height                         BUFx16f   register groups, SRAM branches
 band tap               halfway from the southern split to the band    BUFx16f   the band's register group
 tile branch            channel edge, level with the tile's clock pin  BUFx12    one tile clock pin
@@ -481,7 +459,7 @@ Balance
 
 The tiles' registers set the target. A tile's registers come after its clock
 pin by its insertion delay, taken from its Liberty (the latest register at
-SS, with the 5% late derate that the SDC puts on every arrival). Every other
+SS, with the late derate that the SDC puts on every arrival). Every other
 branch is brought to the target by the timer's arrivals on the built trees.
 
 - Register groups. The top's free registers form one group for each pair
@@ -498,11 +476,10 @@ branch is brought to the target by the timer's arrivals on the built trees.
   its registers nearest the target, so gated branches no longer spread the
   registers.
 - SRAMs. An SRAM has no tree of its own. Its view is typical only, with
-  218 ps from clock to output (240 ps with the 10% derate that the SDC puts
-  on it) and 50 ps of hold at its inputs, all estimates. Its target is the
-  mean clock arrival
-  of the registers that drive its inputs and take its outputs, which the
-  timer finds from the paths into and out of it. Its branch goes on the net
+  218 ps from clock to output (240 ps with the derate that the SDC puts on
+  it) and 50 ps of hold at its inputs, all estimates. Its target is the
+  mean clock arrival of the registers that drive its inputs and take its
+  outputs, which the timer finds from the paths into and out of it. Its branch goes on the net
   within 80 um that comes nearest that target, with BUFx12 stages ahead of
   it where none is late enough. The northern SRAMs, which only the trunk
   passes, take their stages this way.
@@ -559,18 +536,19 @@ port paths, from where their clocks part      (centre)            (a split)
 
 The balance is made at SS. At FF the tile's tree takes a smaller share of its
 SS delay than the top's trunk and wires do, so the tiles' registers come
-about 20 ps early there. With 5% OCV on each side, a tile port path whose
+about 20 ps early there. With the OCV derate on each side, a tile port path whose
 clocks part at the centre carries about 29 ps of setup pessimism at SS,
 against about 48 ps with the builder's tree, whose paths parted at the first
-buffer after the clock pin. Scan shift uses the same tree at 10 ns, where
-only hold matters. The repair stages leave ``scan_en`` free, so the shift
+buffer after the clock pin. Scan shift uses the same tree in mode ``shift``,
+where only hold matters. The repair stages leave ``scan_en`` free, so the shift
 paths get their hold repaired with the functional ones.
 
-Every tile input and output is registered at the tile's edge. The path that
-sets the frequency is the accumulator loop of every expansion PE, a 32-bit
-adder and a 2:1 select that must close in one cycle. The multiplier is
-registered ahead of it. The longest broadcast wire, from the middle of the
-spine to the farthest tile input register, is about 300 um.
+The tile's ports are registered (see the interface specification, section
+Tile ports), and the path that sets the frequency is the accumulator loop of
+every expansion PE, a 32-bit adder and a 2:1 select that must close in one
+cycle. The multiplier is registered ahead of it. The longest broadcast wire,
+from the middle of the spine to the farthest tile input register, is about
+300 um.
 
 Reset
 -----
@@ -587,11 +565,8 @@ reset. The resulting port timing is given in the interface specification
 A reset clears every control state, the decoder's state and counters, the
 layer registers, the row complete flags, the buffer flags and ``stat_error``,
 and drops any partial packet, row or output beat. SRAM contents, shadows,
-accumulators and projection sums are undefined after it. A layer after reset
-must therefore send its scales and projection weights, and the design must
-never read a scale or projection word that the layer has not written. A word
-that moves on the edge at which ``rst_n`` is first sampled low is dropped with
-the rest.
+accumulators and projection sums are undefined after it, so the design must
+not read a scale or projection word that the layer has not written.
 
 Modes
 -----
@@ -603,15 +578,13 @@ func     889 ps      ``scan_en`` low
 shift    10 ns       ``scan_en`` high, chains shift one bit a cycle
 =======  ==========  ================================================================
 
-Every flop is a scan flop. Each tile has two chains and the top two more,
-which the top brings out to the west edge, 18 chains in all. A chain holds at
-most 2,000 flops. The placed tile of tile-place-03 has 2,565 flops in
-chains of 1,283 and 1,282. The top's own 2,815 flops form two chains of
-about 1,410. At the west pins each ``scan_out`` passes an AND gate with
-``scan_en``, so in functional operation the ports are constant and the long
-wires from the tiles' last scan flops carry no functional path. Clock gates sit behind one wrapper with the test enable on ``scan_en``.
-They gate the accumulators, shadows, projection sums and broadcast registers
-by their enables.
+Every flop is a scan flop. The tiles' chains and the top's own (see the
+interface specification, section Parameters) are all brought out to the west
+edge. A chain holds at most 2,000 flops. At the west pins each ``scan_out``
+passes an AND gate with ``scan_en``, so the long wires from the tiles' last
+scan flops carry no functional path. Clock gates sit behind one wrapper with
+the test enable on ``scan_en``. They gate the accumulators, shadows,
+projection sums and broadcast registers by their enables.
 
 Power
 -----
@@ -624,19 +597,8 @@ SRAMs' M4 supply pins and the drop limit allow, because the vertical trunk
 needs M5 and M7 there.
 
 The static drop limit is 3% per rail. Because the drops of the two levels add,
-it is shared as 1% inside the tile and 2% at the top. The activity comes from
-the workload run of the testbench.
-
-=======================  =====  ============  ===========
-SRAM                     Count  Power each    Total
-=======================  =====  ============  ===========
-256x128                  8      2.0 mW        16.0 mW
-256x64                   2      1.2 mW        2.4 mW
-256x32                   1      0.8 mW        0.8 mW
-All SRAMs                11                   19.2 mW
-=======================  =====  ============  ===========
-
-These SRAM figures are estimates, since the kit's SRAM views are abstract.
+it is shared as 1% inside the tile and 2% at the top. The analysis and its
+results are given in the integration notes (section Power).
 
 Sizes and margins
 -----------------
@@ -647,18 +609,18 @@ EXP_PES
 EXP_PES is set from the cell count of the first synthesis, within 12 to 16, to
 come nearest 26,000 cells a tile. It must also divide 128 closely, because the
 partial passes of the sustained workload cost throughput. Only 16, 13 and 12
-keep the 95% target.
+keep the throughput target (section Throughput).
 
-=======  ========  =========  ===============  ===========  ===========  ========================
-EXP_PES  Passes    Last pass  Partial-pass     Workload     Workload     Tile cells, first
-         (E 128)   channels   ceiling          estimate     run          synthesis (no buffers)
-=======  ========  =========  ===============  ===========  ===========  ========================
-12       11        8          97.0%            95.8%        not built    25,913 (24,813)
-13       10        11         98.5%            97.2%        97.18%       26,758 (25,615)
-14       10        2          91.4%            90.3%        not built    excluded
-15       9         8          94.8%            93.5%        not built    excluded
-16       8         16         100%             98.4%        not built    28,317 (27,093)
-=======  ========  =========  ===============  ===========  ===========  ========================
+=======  ========  =========  ===============  ===========  ========================
+EXP_PES  Passes    Last pass  Partial-pass     Workload     Tile cells, first
+         (E 128)   channels   ceiling          estimate     synthesis (no buffers)
+=======  ========  =========  ===============  ===========  ========================
+12       11        8          97.0%            95.8%        25,913 (24,813)
+13       10        11         98.5%            97.2%        26,758 (25,615)
+14       10        2          91.4%            90.3%        excluded
+15       9         8          94.8%            93.5%        excluded
+16       8         16         100%             98.4%        28,317 (27,093)
+=======  ========  =========  ===============  ===========  ========================
 
 The cell counts come from the first synthesis of the tile with the project's
 flow (ASAP7 LVT cells at SS, Yosys 0.69), at 16 and on copies of the same RTL
@@ -666,25 +628,25 @@ at 13 and 12 (tile-place-01). Each count includes about 1,200 buffers from the
 technology mapper (1,224 at 16, 1,143 at 13 and 1,100 at 12), which the
 floorplan stage removes before placement. Sign-off's size check also sets
 buffers aside, so we compare the counts without them, given in parentheses.
-Only the engine at 13 has been built and run through the testbench.
+Only the engine at 13 has been built and run through the testbench, and its
+measured throughput is given in the integration notes (section Throughput).
 
 We chose EXP_PES = 13. It comes nearest 26,000 on the count without buffers,
-and its partial-pass ceiling of 128 / 130 = 98.5% leaves margin on the 95%
+and its partial-pass ceiling of 128 / 130 = 98.5% leaves margin on the
 target. At 12 the ceiling is 97.0%, and about 95.8% once the fill and drain
 costs are counted. On the raw count with buffers 12 would be the nearer
-(25,913), but those buffers never reach placement. At 13 the sustained
-workload takes ten passes a strip, the last with 11 channels, and a full
-drain is 52 cycles.
+(25,913), but those buffers do not reach placement.
 
 In tile-place-03 the current RTL at 13 synthesizes to 26,538 cells, of which
-2,565 are flops and 84 clock gates. The placed tile measures 56.70 x
-109.08 um at 59.8% utilization and meets setup at SS with a WNS of +15.3 ps.
+2,565 are flops and 84 clock gates. The placed tile (its size is given under
+Die) is at 59.8% utilization and meets setup at SS with a WNS of +15.3 ps.
 
 Throughput
 ~~~~~~~~~~
 
-Throughput is counted from the first input beat to the last output beat, as
-useful expansion MACs (H x W x E x Cin x 9) over 8 x EXP_PES times the cycles.
+The sustained workload must run at 95% of the peak or more. Throughput is
+counted from the first input beat to the last output beat, as useful
+expansion MACs (H x W x E x Cin x 9) over 8 x EXP_PES times the cycles.
 For the sustained workload the weight stream is the bottleneck, because every
 pass needs a 289-word packet. We estimate the cycles as the stream time plus
 the tail after the last packet:
@@ -696,10 +658,10 @@ the tail after the last packet:
   path (about 8)
 
 At EXP_PES = 13 the estimate is 93,377 cycles, or 97.2%. The activation stream
-needs 512 words and never limits. The workload run of the testbench
-(``+test=workload``, in the bench check of ``signoff run signoff/fmb_top.toml
---only lock,design,bench``) measured 93,379 cycles for 9,437,184 useful MACs
-at 104 MACs a cycle, and prints ``FIGURE mac_utilization_pct 97.18``.
+needs 512 words and does not limit. The workload run of the testbench
+(``+test=workload``) prints the measured figure as ``FIGURE
+mac_utilization_pct``, and the integration notes give it (section
+Throughput).
 
 Other margins
 ~~~~~~~~~~~~~
@@ -770,7 +732,7 @@ Run                                 Cases                       What it adds
 
 All nine runs pass in the bench check of ``signoff run signoff/fmb_top.toml
 --only lock,design,bench``. Sign-off's mutation check (``signoff run --only
-mutants``) passes as well. One mutant survives it: ``have_target`` in the
+mutants``) passes as well. One mutant survives it, ``have_target`` in the
 sequencer stuck at 1. It changes nothing at the ports, because the extra pass
 target it allows needs rows beyond the layer's height, which never complete.
 Only a layer of 65,534 rows or more would make it fetch one row word that no

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Pin order of a level's LEF abstract, edge by edge, held to the interface's order."""
+"""Pin order of a level's LEF abstract, edge by edge, held to the order in the integration notes."""
 import argparse
 import re
 import sys

@@ -44,7 +44,7 @@ figures come from the build of ffd4797 unless a row names another run.
   top does, and passes on the signed-off databases (runs/flat-timing-01.rst).
 - The hand-off views gained netlists with and without supplies, each
   Liberty checked against the level's routed timing, and the LEF's pin order
-  checked against the interface (runs/views-check-01.rst). The integration
+  checked against the integration notes (runs/views-check-01.rst). The integration
   notes are in `doc/integration.rst`.
 
 | Target | Specification | Measured | Run |
