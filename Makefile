@@ -239,8 +239,17 @@ $(BUILD)/5_4_swap.odb: $(HASH)/swap.sha
 	$(call openroad_stage,extract)
 	$(call openroad_stage,swap)
 
+# Second ECO round on the swapped level, with every routed net's extracted parasitics: hold,
+# slew on long wires and slow clock pins that the first round's new wires brought
+$(HASH)/eco2.sha: FORCE $(BUILD)/5_4_swap.odb flow/eco2.tcl flow/eco_procs.tcl flow/extract.tcl $(LATE)
+	$(call hash_recipe,,$(SETTINGS))
+$(BUILD)/5_5_eco2.odb: export EXTRACT := 5_4_swap
+$(BUILD)/5_5_eco2.odb: $(HASH)/eco2.sha
+	$(call openroad_stage,extract)
+	$(call openroad_stage,eco2)
+
 # Fill, final database, DEF and netlist, then its parasitics
-$(HASH)/final.sha: FORCE $(BUILD)/5_4_swap.odb flow/final.tcl $(COMMON)
+$(HASH)/final.sha: FORCE $(BUILD)/5_5_eco2.odb flow/final.tcl $(COMMON)
 	$(call hash_recipe,,$(SETTINGS))
 $(BUILD)/6_final.odb: $(HASH)/final.sha
 	$(call openroad_stage,final)

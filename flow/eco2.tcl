@@ -1,0 +1,199 @@
+# Second ECO round on the swapped level, with the extracted parasitics of every routed net
+# The first round judges the nets that it changes without parasitics, so the clock buffers that
+# it adds at far clock pins come out later once routed, and hold at their registers is missed.
+# This round sees those wires. A level with nothing to mend keeps its database unchanged.
+source flow/common.tcl
+source flow/corners.tcl
+source flow/eco_procs.tcl
+load_routed 5_4_swap
+set_dont_use $::env(DONT_USE)
+set_layers
+
+# Cell pins over the slew limit of 320 ps at SS, with 20 ps kept for the new wires
+# The tile's and the SRAMs' pins carry no limit, and sign-off leaves them out too.
+proc slow_signal_pins {limit_ps} {
+    set slow {}
+    foreach pin [get_pins -hierarchical *] {
+        if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+            continue
+        }
+        set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        if {$slew > $limit_ps} {
+            lappend slow [list [get_full_name $pin] $slew [get_property $pin direction]]
+        }
+    }
+    return [lsort -real -decreasing -index 1 $slow]
+}
+
+# The slow sinks of one net move to a buffer placed halfway from the driving pin to their centre,
+# so that each part of the wire carries a shorter load
+proc buffer_far_pins {pin_names master_name} {
+    set block [ord::get_db_block]
+    set first [get_pins [lindex $pin_names 0]]
+    set driver [lindex [get_pins -of_objects [get_nets -of_objects $first] -filter direction==output] 0]
+    if {$driver eq ""} {
+        puts "slow pins $pin_names: driven by a port, left as they are"
+        return
+    }
+    set driver_inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    lassign [[$driver_inst findITerm [get_property $driver lib_pin_name]] getAvgXY] -> driver_x driver_y
+    set iterms {}
+    set sum_x 0
+    set sum_y 0
+    foreach pin_name $pin_names {
+        set pin [get_pins $pin_name]
+        set iterm [[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm [get_property $pin lib_pin_name]]
+        lassign [$iterm getAvgXY] -> x y
+        incr sum_x $x
+        incr sum_y $y
+        lappend iterms $iterm
+    }
+    set count [llength $iterms]
+    set old_net [[lindex $iterms 0] getNet]
+    set name eco2_buf_[$old_net getId]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+    set new_net [odb::dbNet_create $block ${name}_net]
+    $inst setLocation [expr {($sum_x / $count + $driver_x) / 2}] [expr {($sum_y / $count + $driver_y) / 2}]
+    $inst setPlacementStatus PLACED
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $new_net
+    }
+    [$inst findITerm A] connect $old_net
+    [$inst findITerm Y] connect $new_net
+    puts "slow pins on [$old_net getName]: $count moved to $name, halfway from [get_full_name $driver]"
+}
+
+# A slow clock pin joins the nearest clock buffer that the first round hung on the same net,
+# within 20 um. That buffer's wires are routed and extracted, so the pin's new arrival is known
+# here. A buffer added in this session would be timed without its input wire, about 30 ps early
+# at FF as the first round showed, and hold behind it would be missed again.
+proc join_clock_buffer {pin_name} {
+    set pin [get_pins $pin_name]
+    set iterm [[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm [get_property $pin lib_pin_name]]
+    lassign [$iterm getAvgXY] -> x y
+    set nearest ""
+    set best [ord::microns_to_dbu 20]
+    foreach other [[$iterm getNet] getITerms] {
+        set inst [$other getInst]
+        if {![string match eco_clkbuf_* [$inst getName]] || [[$other getMTerm] getName] ne "A"} {
+            continue
+        }
+        lassign [$inst getLocation] buffer_x buffer_y
+        set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
+        if {$distance < $best} {
+            set best $distance
+            set nearest $inst
+        }
+    }
+    if {$nearest eq ""} {
+        return 0
+    }
+    $iterm disconnect
+    $iterm connect [[$nearest findITerm Y] getNet]
+    puts "clock pin $pin_name: joins [$nearest getName], [ord::dbu_to_microns $best] um away"
+    return 1
+}
+
+set setup [corner_slack SS max]
+set hold [corner_slack FF min]
+set slow_pins [slow_signal_pins 300]
+set clock_pins [slow_clock_pins 58]
+puts "extracted after the swap: setup WNS at SS $setup ps, hold WNS at FF $hold ps, [llength $slow_pins] pins over 300 ps, [llength $clock_pins] clock pins over 58 ps"
+if {$setup >= 0 && $hold >= 0 && ![llength $slow_pins] && ![llength $clock_pins]} {
+    puts "eco2: nothing to mend, the database is kept as it is"
+    file copy -force $::build_dir/5_4_swap.odb $::build_dir/5_5_eco2.odb
+    exit
+}
+
+# Routed cells and nets, as the first round records them
+set routed {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        dict set routed [$inst getName] [[$inst getMaster] getName]
+    }
+}
+set pins {}
+foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial]} {
+        dict set pins [$net getName] [net_pins $net]
+    }
+}
+derate_routing_layers
+global_route -start_incremental
+
+# Slow buffers grow first; a sink still slow then gets a buffer halfway along its wire.
+upsize_slow_buffers 300
+set sinks {}
+foreach pin [slow_signal_pins 300] {
+    lassign $pin name slew direction
+    if {$direction eq "input"} {
+        dict lappend sinks [get_full_name [get_nets -of_objects [get_pins $name]]] $name
+    }
+}
+dict for {net names} $sinks {
+    buffer_far_pins $names BUFx4_ASAP7_75t_L
+}
+foreach pin $clock_pins {
+    if {![join_clock_buffer [lindex $pin 0]]} {
+        buffer_clock_pin [lindex $pin 0] BUFx12_ASAP7_75t_L
+    }
+}
+set max_utilization [repair_utilization]
+repair_timing -setup -setup_margin 5 -max_utilization $max_utilization
+repair_timing -hold -hold_margin 5 -max_utilization $max_utilization
+
+# Legalising the new and resized cells only
+set locked {}
+set changed {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $routed $name] && [[$inst getMaster] getName] eq [dict get $routed $name]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    } elseif {[$inst getPlacementStatus] ni {LOCKED FIRM FIXED COVER}} {
+        lappend changed $inst
+    }
+}
+puts "legalising [llength $changed] new or resized cells around [llength $locked] locked ones"
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+puts "repaired, before routing: setup WNS at SS [corner_slack SS max] ps, hold WNS at FF [corner_slack FF min] ps, [llength [slow_signal_pins 300]] pins over 300 ps"
+connect_supplies
+
+# Routing again only what changed
+set cut {}
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set cut [$net getName] 1
+        }
+    }
+}
+foreach net [[ord::get_db_block] getNets] {
+    set name [$net getName]
+    if {![$net isSpecial] && (![dict exists $pins $name] || [dict get $pins $name] ne [net_pins $net])} {
+        dict set cut $name 1
+    }
+}
+foreach name [dict keys $cut] {
+    set net [[ord::get_db_block] findNet $name]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "wires cut on [dict size $cut] nets, of [llength $changed] new or resized cells and of nets whose pins changed"
+global_route -end_incremental
+detailed_route -output_drc $::build_dir/5_5_eco2_drc.rpt -drc_report_iter_step 10 -verbose 1
+if {[check_antennas -report_file $::build_dir/5_5_eco2_antennas.rpt] > 0} {
+    repair_antennas -jumper_only -iterations 5
+    detailed_route -output_drc $::build_dir/5_5_eco2_drc.rpt -verbose 1
+}
+if {![design_is_routed]} {
+    error "some nets are not routed after the second ECO round"
+}
+save 5_5_eco2.odb
