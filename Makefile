@@ -317,6 +317,7 @@ grt: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_2_route.odb
 eco: $(BUILD)/5_3_eco.odb
 swap: $(BUILD)/5_4_swap.odb
+eco2: $(BUILD)/5_5_eco2.odb
 final: $(BUILD)/6_report.txt
 gds: $(BUILD)/6_final.gds
 scan-sim: $(BUILD)/6_scan_shift.txt

@@ -134,9 +134,29 @@ trunk on the previous tile (top-cts-02)         -13.0 ps            -14.4 ps
 trunk on the new tile (this build)              -0.3 ps             -3.1 ps
 ==============================================  ==================  =================
 
-Detailed routing had started, and the top's ECO, swap stage, sign-off, the
-clock report on the routed top and the project's checks had not run when
-this record was written. The top is therefore not signed off from the
-committed scripts, and the flat timing of the two new levels is not known.
-The build folder keeps every stage database, so the next run of
-``make signoff THREADS=8`` in the same clone resumes at detailed routing.
+Top, detailed routing and the ECO
+---------------------------------
+
+The first ``make signoff`` stopped during the top's detailed routing. The
+next one ran in the same clone at commit fa27876, whose changes since d75ed33
+touch only documents and the flat check, so every stage found its inputs
+unchanged up to detailed routing, which started again from the global-route
+database. The tile's sign-off ran again first and passed, now with the record
+check::
+
+    SIGNOFF PASS fmb_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+
+Stage times of the top, on 8 threads::
+
+    drt 5354 s  extract 40 s  eco 4734 s  extract 36 s  swap 75 s  final 33 s
+    extract 39 s  final_report 138 s
+
+Detailed routing ended with no violation after 17 passes. The ECO and the
+swap stage then left hold at -21.1 ps at FF on 45 endpoints, 12 slew misses
+at SS and two clock pins at 80 ps, as top-eco-03 describes. The run was
+stopped before its views, and a sign-off run on a copy of the database
+confirmed these three failures and passed the rest. The second ECO round of
+top-eco-03 was then added to the flow (commit 1fdd007), and ``make signoff
+THREADS=8`` started again in the same clone. The tile's new stage kept its
+database byte for byte, so only the tile's final reports, views and sign-off
+ran again, and the top continued after its swap stage.

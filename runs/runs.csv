@@ -28,3 +28,6 @@ top-cts-02,fmb_top,EXP_PES 13,5_1_grt,-13.0,-32.0,-14.4,0,,,,
 clean-build-01,fmb_tile,EXP_PES 13,6_final,41.4,0.0,9.2,0,0,3539.8,62.5,0.24
 clean-build-01,fmb_top,EXP_PES 13,4_1_cts,10.0,0.0,8.5,,,,,
 clean-build-01,fmb_top,EXP_PES 13,5_1_grt,-0.3,-0.3,-3.1,0,,,,
+clean-build-01,fmb_top,EXP_PES 13,5_2_route,-45.7,,-0.0,0,0,,,
+clean-build-01,fmb_top,EXP_PES 13,5_4_swap,8.8,0.0,-21.1,0,0,,83.8,1.09
+top-eco-03,fmb_top,EXP_PES 13,signoff,8.8,,-21.1,0,0,3633.8,,1.09

@@ -16,14 +16,17 @@ beats. The design is described in `doc/specification.rst` and every port in
 
 ## Status
 
-The tile is signed off from the committed scripts: a clean build in a fresh
-clone gives `SIGNOFF PASS` (commit 9d09f19, the same tile at d75ed33,
-runs/clean-build-01.rst). The top's last `SIGNOFF PASS` is that of the build
-of commit ffd4797, with the builder's clock tree and the previous tile
-(runs/top-signoff-02.rst). The top's scripts have changed since, and its
-clean build had reached detailed routing when this README was last updated, so
-the top is not signed off from the committed scripts. The table's top
-figures come from the build of ffd4797 unless a row names another run.
+The tile is signed off from the committed scripts: the clean build's
+`make signoff THREADS=8`, in a fresh clone, gives `SIGNOFF PASS` for it
+(27 checks, commit 1fdd007, runs/clean-build-01.rst). The top's last
+`SIGNOFF PASS` is that of the build of commit ffd4797, with the builder's
+clock tree and the previous tile (runs/top-signoff-02.rst). In the clean
+build the top came out of its ECO with hold at -21.1 ps at FF, 12 slew misses
+and two slow clock pins, which a sign-off run on that database confirmed
+(runs/top-eco-03.rst). A second ECO round on the routed parasitics was added
+for them, and the clean build continues with it. The top is therefore not
+signed off from the committed scripts, and the table's routed top figures
+come from the build of ffd4797 unless a row names another run.
 
 - The top's clock is a designed trunk up the central channel with the tiles
   on its splits and the top's registers, gates and SRAMs balanced to the
@@ -84,16 +87,25 @@ report since has called for an RTL change.
 
 Closed: the interface and specification, the reference model and cases, the
 full-size RTL of both levels, the testbench with its mutants and coverage
-(in CI), the constraints of both modes, the flow to GDS with a scripted ECO
-and VT-swap stage, the designed clock structure of both levels at the tree
+(in CI), the constraints of both modes, the flow to GDS with scripted ECO
+and VT-swap stages, the designed clock structure of both levels at the tree
 stage, hand-off views at both levels with their checks, the integration
 notes, and the project's own checks in `make signoff`.
 
 Open:
 
 - The top's sign-off from the committed scripts. Its clean build continues
-  from the stage databases it has saved (runs/clean-build-01.rst), and the
-  table's routed top figures come from the build of ffd4797 until then.
+  from the stage databases it has saved with the second ECO round
+  (runs/clean-build-01.rst, runs/top-eco-03.rst), and the table's routed top
+  figures come from the build of ffd4797 until then.
+- The first ECO round times its new buffers without their input wires, so
+  its hold repair behind new clock buffers falls about 30 ps short at FF. The
+  second round mends what is left on routed parasitics, and the cause, the
+  slow clock pins on the broadcast's and the readout's gated branches after
+  routing, lies in the tree stage (runs/top-eco-03.rst).
+- `flow/eco2.tcl` repeats the first round's legalising and rerouting steps
+  from `flow/eco.tcl`. Moving them into `flow/eco_procs.tcl` would rerun the
+  first round at both levels, so they stay until that stage is next rebuilt.
 - Flat timing on the two new levels. On the signed-off databases it passes
   with only +1.5 ps of hold at FF inside a tile (runs/flat-timing-01.rst).
 - The designed trunk after detailed routing, the ECO and the swap stage. At
@@ -147,7 +159,7 @@ project's own checks (`scripts/run_checks.sh`, summary in
 | `make model` | regenerates `tests/cases/` from the reference model |
 | `make synth` | `build/LEVEL/1_synth.v` and its cell count |
 | `make place` | floorplan, pins, macros, power grid, scan swap, placement and the placed timing reports |
-| `make final` | clock tree, routing, ECO, VT swap, fill and the final reports |
+| `make final` | clock tree, routing, ECO, VT swap, second ECO round, fill and the final reports |
 | `make gds`, `make views` | GDS, and the hand-off views: GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, SDCs |
 | `make scan-sim` | shifts a pattern through every chain of the routed netlist |
 | `make abstract` | the level's LEF and Liberty (SS, TT, FF), which the top reads for the tile |
@@ -159,6 +171,9 @@ stage repairs and routes the changed nets again (tile 10 ps of hold, top 0 ps,
 setup 0 ps). `make swap SWAP_MARGIN_PS=8 SWAP_HOLD_PS=15` turns LVT logic cells
 on the paths under the margin at SS into SLVT cells of the same footprint,
 keeping cells with less hold slack than the guard at FF. No wire is changed.
+`make eco2` then mends hold, slew and slow clock pins that are left, on the
+routed parasitics, and routes the changed nets again. A level with nothing to
+mend keeps its database as it is.
 `build/` is a link to a folder outside the checkout. Every stage saves a
 database and reruns only when the content of its inputs changes.
 
