@@ -81,12 +81,12 @@ define hash_recipe
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
 endef
 
-# One OpenROAD stage: script, log and run time
+# One OpenROAD stage: script (the stage's own unless a second argument names one), log and run time
 define openroad_stage
 	@mkdir -p $(LOGS)
 	@echo "== $(1) $(LEVEL)"
 	@set -o pipefail; start=$$(date +%s); \
-	STAGE=$(1) $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) flow/$(1).tcl 2>&1 \
+	STAGE=$(1) $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) flow/$(or $(2),$(1)).tcl 2>&1 \
 		| tee $(LOGS)/$(1).log || exit 1; \
 	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(LOGS)/runtime.txt
 endef
@@ -233,6 +233,8 @@ SWAP_HOLD_PS ?= 15
 $(HASH)/swap.sha: FORCE $(BUILD)/5_3_eco.odb flow/swap.tcl flow/eco_procs.tcl flow/extract.tcl $(LATE)
 	$(call hash_recipe,,$(SETTINGS) $(SWAP_MARGIN_PS) $(SWAP_HOLD_PS))
 $(BUILD)/5_4_swap.odb: export EXTRACT := 5_3_eco
+$(BUILD)/5_4_swap.odb: export SWAP_SOURCE := 5_3_eco
+$(BUILD)/5_4_swap.odb: export SWAP_TARGET := 5_4_swap
 $(BUILD)/5_4_swap.odb: export SWAP_MARGIN_PS := $(SWAP_MARGIN_PS)
 $(BUILD)/5_4_swap.odb: export SWAP_HOLD_PS := $(SWAP_HOLD_PS)
 $(BUILD)/5_4_swap.odb: $(HASH)/swap.sha
@@ -248,8 +250,20 @@ $(BUILD)/5_5_eco2.odb: $(HASH)/eco2.sha
 	$(call openroad_stage,extract)
 	$(call openroad_stage,eco2)
 
+# The same swap once more, since the second round's new wires can cost a few ps of setup
+$(HASH)/swap2.sha: FORCE $(BUILD)/5_5_eco2.odb flow/swap.tcl flow/eco_procs.tcl flow/extract.tcl $(LATE)
+	$(call hash_recipe,,$(SETTINGS) $(SWAP_MARGIN_PS) $(SWAP_HOLD_PS))
+$(BUILD)/5_6_swap2.odb: export EXTRACT := 5_5_eco2
+$(BUILD)/5_6_swap2.odb: export SWAP_SOURCE := 5_5_eco2
+$(BUILD)/5_6_swap2.odb: export SWAP_TARGET := 5_6_swap2
+$(BUILD)/5_6_swap2.odb: export SWAP_MARGIN_PS := $(SWAP_MARGIN_PS)
+$(BUILD)/5_6_swap2.odb: export SWAP_HOLD_PS := $(SWAP_HOLD_PS)
+$(BUILD)/5_6_swap2.odb: $(HASH)/swap2.sha
+	$(call openroad_stage,extract)
+	$(call openroad_stage,swap2,swap)
+
 # Fill, final database, DEF and netlist, then its parasitics
-$(HASH)/final.sha: FORCE $(BUILD)/5_5_eco2.odb flow/final.tcl $(COMMON)
+$(HASH)/final.sha: FORCE $(BUILD)/5_6_swap2.odb flow/final.tcl $(COMMON)
 	$(call hash_recipe,,$(SETTINGS))
 $(BUILD)/6_final.odb: $(HASH)/final.sha
 	$(call openroad_stage,final)
@@ -318,6 +332,7 @@ route: $(BUILD)/5_2_route.odb
 eco: $(BUILD)/5_3_eco.odb
 swap: $(BUILD)/5_4_swap.odb
 eco2: $(BUILD)/5_5_eco2.odb
+swap2: $(BUILD)/5_6_swap2.odb
 final: $(BUILD)/6_report.txt
 gds: $(BUILD)/6_final.gds
 scan-sim: $(BUILD)/6_scan_shift.txt

@@ -1,10 +1,10 @@
-# Threshold-voltage swap on the paths that still miss setup after the ECO
+# Threshold-voltage swap on the paths that still miss setup after an ECO round
 # Only cells of the same footprint and pins are swapped, so no wire changes. A cell whose
 # output has less than the hold guard at FF keeps its LVT cell.
 source flow/common.tcl
 source flow/corners.tcl
 source flow/eco_procs.tcl
-load_routed 5_3_eco
+load_routed $::env(SWAP_SOURCE)
 
 set margin $::env(SWAP_MARGIN_PS)
 set guard $::env(SWAP_HOLD_PS)
@@ -48,7 +48,7 @@ proc swap_pass {margin guard} {
     return [list $count [expr {[llength $swaps] / 2}] $held]
 }
 
-puts "extracted after the ECO: setup WNS at SS [corner_slack SS max] ps, hold WNS at FF [corner_slack FF min] ps"
+puts "extracted $::env(SWAP_SOURCE): setup WNS at SS [corner_slack SS max] ps, hold WNS at FF [corner_slack FF min] ps"
 set total 0
 for {set pass 1} {$pass <= 5} {incr pass} {
     lassign [swap_pass $margin $guard] ends swapped held
@@ -61,4 +61,4 @@ for {set pass 1} {$pass <= 5} {incr pass} {
 puts "swap: $total cells to SLVT"
 report_checks -path_delay max -corner SS -digits 1 -fields {cap slew}
 report_checks -path_delay min -corner FF -digits 1 -fields {cap slew}
-save 5_4_swap.odb
+save $::env(SWAP_TARGET).odb
