@@ -59,6 +59,28 @@ for {set pass 1} {$pass <= 5} {incr pass} {
     }
 }
 puts "swap: $total cells to SLVT"
+
+# A logic cell whose output slew at SS is over the given level takes its SLVT twin, which drives
+# harder on the same wires. Only the last swap is given the level, because the first one's
+# output feeds the second ECO round, which mends slew with buffers.
+if {[info exists ::env(SWAP_SLEW_PS)]} {
+    set db [ord::get_db]
+    foreach pin [get_pins -hierarchical * -filter direction==output] {
+        set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        if {$slew <= $::env(SWAP_SLEW_PS)} {
+            continue
+        }
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        set name [[$inst getMaster] getName]
+        set fast [$db findMaster [string range $name 0 end-1]SL]
+        if {![string match *_ASAP7_75t_L $name] || $fast eq "NULL"} {
+            puts "slew [format %.1f $slew] ps at [get_full_name $pin]: $name has no SLVT twin"
+            continue
+        }
+        $inst swapMaster $fast
+        puts "slew [format %.1f $slew] ps at [get_full_name $pin]: $name becomes [$fast getName]"
+    }
+}
 report_checks -path_delay max -corner SS -digits 1 -fields {cap slew}
 report_checks -path_delay min -corner FF -digits 1 -fields {cap slew}
 save $::env(SWAP_TARGET).odb
