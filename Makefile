@@ -251,7 +251,8 @@ $(BUILD)/5_5_eco2.odb: $(HASH)/eco2.sha
 	$(call openroad_stage,eco2)
 
 # The same swap once more, since the second round's new wires can cost a few ps of setup,
-# and a cell that still drives a slow output takes its SLVT twin
+# and a cell that still drives a slow output takes its SLVT twin. The slew level is private,
+# because a target's variables otherwise reach its prerequisites, and the first swap must not see it.
 $(HASH)/swap2.sha: FORCE $(BUILD)/5_5_eco2.odb flow/swap.tcl flow/eco_procs.tcl flow/extract.tcl $(LATE)
 	$(call hash_recipe,,$(SETTINGS) $(SWAP_MARGIN_PS) $(SWAP_HOLD_PS) 310)
 $(BUILD)/5_6_swap2.odb: export EXTRACT := 5_5_eco2
@@ -259,7 +260,7 @@ $(BUILD)/5_6_swap2.odb: export SWAP_SOURCE := 5_5_eco2
 $(BUILD)/5_6_swap2.odb: export SWAP_TARGET := 5_6_swap2
 $(BUILD)/5_6_swap2.odb: export SWAP_MARGIN_PS := $(SWAP_MARGIN_PS)
 $(BUILD)/5_6_swap2.odb: export SWAP_HOLD_PS := $(SWAP_HOLD_PS)
-$(BUILD)/5_6_swap2.odb: export SWAP_SLEW_PS := 310
+$(BUILD)/5_6_swap2.odb: private export SWAP_SLEW_PS := 310
 $(BUILD)/5_6_swap2.odb: $(HASH)/swap2.sha
 	$(call openroad_stage,extract)
 	$(call openroad_stage,swap2,swap)
