@@ -7,8 +7,8 @@ them. Each engine is one ASAP7 hard macro, ``fmb_top``, with one clock,
 stand on both sides of a spine of SRAMs (see the specification, section
 Floorplan). Its streams on the south edge connect it to the NPU scratchpad,
 which abuts that edge. Each figure below names the run
-that measured it, on the last signed-off databases (tile of commit 4cf4a57,
-top of commit ffd4797).
+that measured it, on the databases of the clean build (runs/clean-build-01.rst),
+whose stage scripts are those of commit f6837eb.
 
 Views
 -----
@@ -69,7 +69,7 @@ procedures, the same options can name such a register directly.
 Outline and orientation
 -----------------------
 
-The engine measures 169.182 x 470.34 um (79,573 um2, top-signoff-02) with
+The engine measures 169.182 x 470.34 um (79,573 um2, clean-build-01) with
 its origin at the lower left. It is placed in R0, with the streams on the
 south edge against the scratchpad and clock, reset, scan and status on the
 west edge near the south corner. MY keeps the streams on the south edge but
@@ -173,8 +173,8 @@ Slots     Pins                         y (um)
 Clock
 -----
 
-``clk`` is the only clock. Its pin loads the NPU's tree with 21.6 fF at SS
-(22.1 fF at FF). Inside, the engine's own tree reaches the top's registers,
+``clk`` is the only clock. Its pin loads the NPU's tree with 13.8 fF at SS
+(14.3 fF at FF). Inside, the engine's own tree reaches the top's registers,
 the SRAMs and the eight tiles' clock pins, and each tile's tree continues to
 its registers (see the specification, section Clocking). The Liberty's clock
 arcs give the earliest and latest clock edge after the pin. The mean arrival
@@ -185,18 +185,19 @@ interface specification, section Port timing).
 Corner  Earliest sink (ps)    Latest register (ps)  Registers' mean,      Registers' mean, as
                                                     ideal edge (ps)       signed off (ps)
 ======  ====================  ====================  ====================  ======================
-SS      268.1                 663.4                 554.8                 580.4
-TT      219.3                 522.3                 426.3                 441.9
-FF      191.5                 442.4                 353.7                 364.4
+SS      307.5                 525.8                 474.3                 497.5
+TT      251.2                 422.7                 376.5                 389.9
+FF      218.0                 363.4                 319.8                 328.4
 ======  ====================  ====================  ====================  ======================
 
 The first two columns are the Liberty's clock arcs, and the third is the
 mean from the routed top's timing without derates and with an ideal edge at
-``clk`` (views-check-01). The earliest sink is a tile's clock pin, which the
-Liberty counts without the tile's own insertion. On the same terms the top's
-own registers start at 493.0 ps at SS. The last column comes from the final
-report of the top's build (top-swap-01), where sign-off drives ``clk`` with
-a BUFx4, and there the registers span 525.5 to 682.0 ps at SS (156.5 ps).
+``clk`` (views-check-02). The earliest sink is a tile's clock pin, which the
+Liberty counts without the tile's own insertion. The last column comes from
+the final report of the clean build, where sign-off drives ``clk`` with a
+BUFx4, and there the top's registers span 468.8 to 539.2 ps at SS (70.4 ps).
+Each tile's registers lie within 9.6 ps of that mean at SS and 21 to 34 ps
+before it at FF (``make clock-report LEVEL=top``, clean-build-01).
 The NPU's tree must clock the scratchpad's registers together with the
 engine's own registers. It must therefore bring ``clk`` to the engine's pin
 earlier by the registers' mean with an ideal edge, the third column. The
@@ -217,25 +218,26 @@ every port                                  shift  4.0 / 0 ns               4.0 
 ==========================================  =====  =======================  =======================
 
 Sign-off drives each input with a BUFx4 and loads each output with 10 fF,
-with the uncertainties of the specification (section Clocking). With these
-budgets the worst port paths had these slacks, timed with sign-off's SDC on
-the routed top (views-check-01):
+with the uncertainties of the specification (section Clocking). The views
+are timed without the driving cell. With these budgets and the SDC's 5% OCV,
+the worst port paths of the routed top had these slacks in the views' own
+timing (views-check-02):
 
 =============  ======  ================  ==========
 Path           Corner  Port              Slack (ps)
 =============  ======  ================  ==========
-input setup    SS      ``out_ready``     9.5
-input hold     FF      ``out_ready``     26.6
-output setup   SS      ``stat_error``    322.7
-output hold    FF      ``out_data[38]``  17.8
+input setup    SS      ``out_ready``     54.1
+input hold     FF      ``out_ready``     1.9
+output setup   SS      ``stat_error``    309.9
+output hold    FF      ``out_data[94]``  66.8
 =============  ======  ================  ==========
 
-The registers on the port paths lie within 41.0 ps of the mean at SS
-(limit 44.45 ps, top-signoff-02).
+The registers on the port paths lie within 20.6 ps of the mean at SS
+(limit 44.45 ps, clean-build-01).
 
 The Liberty keeps only the latest clock-to-output arrival for each edge. The
-earliest arrival at an output can be up to 21.7 ps sooner at SS (15.0 ps at
-TT, 11.3 ps at FF, on ``out_data[38]``), so a hold check on the engine's
+earliest arrival at an output can be up to 23.0 ps sooner at SS (17.0 ps at
+TT, 13.7 ps at FF, on ``out_data[94]``), so a hold check on the engine's
 outputs against its Liberty is optimistic by that much.
 
 Reset
@@ -262,9 +264,9 @@ Chains        Registers                 Count  Flops
 
 The chains shift one bit a cycle in mode ``shift`` (see the specification,
 section Modes), and a full load takes 1,408 cycles. Both modes meet setup at
-SS and hold at FF at both levels (tile-signoff-01, top-signoff-02). A simulation of the routed netlists
-shifted a pattern through all 18 chains and 23,335 flops intact (``make
-checks`` in top-signoff-02).
+SS and hold at FF at both levels in their sign-off, and a simulation of the
+routed netlists shifts a pattern through all 18 chains and 23,335 flops
+intact (``make checks``, clean-build-01).
 
 Power
 -----
@@ -281,20 +283,20 @@ VSS  M9     14      1.6         x = 7.6, 15.6, 32.6, 40.6, 57.6, 65.6, 82.6, 90.
 
 The supply is fed from bumps on a 25 um checkerboard centred on the engine,
 7 columns by 19 rows with centres at x = 9.6 + 25c and y = 10.16 + 25r um,
-VDD where c + r is even (67 bumps) and VSS elsewhere (66). A 16 um pad lands on two straps of its own rail, VDD at x - 6 and
-x + 2 um and VSS at x - 2 and x + 6 um, and sign-off feeds each strap at
+VDD where c + r is even (67 bumps) and VSS elsewhere (66). A 16 um pad
+lands on two straps of its own rail, VDD at x - 6 and x + 2 um and VSS at
+x - 2 and x + 6 um, and sign-off feeds each strap at
 y - 4 and y + 4 um. The grid stage writes these 532 points to
 ``signoff/fmb_top_bumps.toml``, which sign-off reads.
 
 =================================  ===========================  ===============
 Figure                             Value                        Run
 =================================  ===========================  ===============
-static IR drop, top (limit 2%)     0.673% VDD, 0.696% VSS,      top-signoff-02
+static IR drop, top (limit 2%)     0.671% VDD, 0.694% VSS,      clean-build-01
                                    an estimate
-static IR drop, tile (limit 1%)    0.30%                        tile-signoff-01
-power at TT on the workload        137.1 mW, an estimate        top-signoff-02
-of which the tiles and SRAMs       124.0 mW, an estimate        top-signoff-02
-leakage                            1.48 mW                      top-signoff-02
+static IR drop, tile (limit 1%)    0.39%                        clean-build-01
+power at TT on the workload        129.3 mW, an estimate        clean-build-01
+of which the eight tiles           61.6 mW (7.71 mW each)       clean-build-01
 =================================  ===========================  ===============
 
 The drop limits are those of the specification (section Power). The activity
@@ -318,7 +320,7 @@ Throughput
 On the sustained workload (see the specification, section Layer shapes) the
 engine ran at 97.18% of its peak expansion MACs, in 93,379 cycles, against the
 95% target of the specification (section Throughput). The figure comes from the
-testbench's ``+test=workload`` run in the bench check of top-signoff-02. The
+testbench's ``+test=workload`` run in the bench check of clean-build-01. The
 weight stream sets the pace, as the specification's estimate shows.
 
 What was not checked
@@ -330,19 +332,17 @@ What was not checked
   ``scan_en`` and ``scan_out`` have no arcs and ``scan_in`` has hold arcs
   only. The shift mode is timed in each level's sign-off.
 - The SRAMs' timing at SS and FF. Their typical view stands in at every
-  corner (see Views), so the top's internal slack (+8.8 ps at SS, on a path
-  into ``row_sram[3]``, top-signoff-02) is an estimate.
+  corner (see Views), so the slack of every path into or out of an SRAM is
+  an estimate. The top's worst setup path (+8.6 ps at SS, clean-build-01)
+  runs inside the readout and touches no SRAM.
 - The SRAMs' layout. Their GDS cells are empty, so DRC and LVS of the engine
   cover everything but the SRAMs themselves.
 - Dynamic IR drop. Only the static drop was analysed.
 - Timing across both levels at once is a project check
-  (``scripts/flat_timing.sh``), not part of sign-off. On the signed-off
-  databases it passes in both modes with the budgets counted from the top's
-  own registers, as the Liberty views count them, with +1.5 ps of hold at FF
-  inside a tile (flat-timing-01).
+  (``scripts/flat_timing.sh``), not part of sign-off. On the clean build it
+  passes in both modes with the budgets counted from the top's own
+  registers, as the Liberty views count them: setup +8.6 ps at SS and hold
+  +5.0 ps at FF (clean-build-01).
 - Antennas. The kit has no antenna rules.
 - The LEF against the GDS. No tool compares them, and no flow above the
   engine has read its LEF yet.
-- ``make views`` in the build folders with the current recipe. The views
-  behind this page were made by the same commands on copies of the signed-off
-  databases (views-check-01).

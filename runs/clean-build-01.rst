@@ -160,3 +160,104 @@ top-eco-03 was then added to the flow (commit 1fdd007), and ``make signoff
 THREADS=8`` started again in the same clone. The tile's new stage kept its
 database byte for byte, so only the tile's final reports, views and sign-off
 ran again, and the top continued after its swap stage.
+
+Top, second ECO round, second swap and sign-off
+-----------------------------------------------
+
+The second round and the second swap are described in top-eco-03. Their
+stage times on 8 threads were eco2 4,516 s, swap2 70 s, final 30 s. Because
+the swap script changed for ``swap2``, the first swap ran again at both
+levels and gave its databases byte for byte (``cmp`` against the earlier
+files), so the second round did not run again at the top. The tile's new
+stages kept its database byte for byte, its ``6_final.odb`` equalled the one
+signed off before, and so did its LEF and three Liberty files, which the top
+reads. The tile's last stage scripts are those of commit a7ee483. At commit
+f6837eb the swap script gained a pass that is off for the first swap, and
+copies of the tile's two swap stages run with the new script gave the same
+databases byte for byte, so the tile was not built again.
+
+To fit the session, the steps of ``make signoff`` then ran by hand, beside
+each other, with the recipe's own commands: ``make LEVEL=tile final views``,
+then ``signoff run signoff/fmb_tile.toml`` on 6 threads beside ``make
+LEVEL=top final views`` on 8, then ``signoff run signoff/fmb_top.toml
+--record`` on 8 threads beside ``make LEVEL=top clock-report`` and
+``make checks``. The top's run recorded its figures, since the previous ones
+were those of the builder's tree and the previous tile.
+
+Final report of the top (one session a corner, sign-off's SDC)::
+
+    corner SS  setup_wns_ps 8.6   hold_wns_ps 23.7  clock_pin_slew_max_ps 49.7
+    corner TT  setup_wns_ps 197.7 hold_wns_ps 13.4  clock_pin_slew_max_ps 42.4
+    corner FF  setup_wns_ps 239.9 hold_wns_ps 2.7   clock_pin_slew_max_ps 39.7
+    vt_slvt_pct 1.24
+
+``make clock-report LEVEL=top`` on the routed top, against the tree stage:
+
+============================================  ==================  ==================
+Figure                                        tree stage          routed
+============================================  ==================  ==================
+top's registers, mean at SS / FF              467.1 / 304.1 ps    497.5 / 328.4 ps
+top's registers, spread at SS / FF            53.9 / 34.2 ps      70.4 / 57.0 ps
+tile registers against the mean, SS           +4.8 to +9.8        -9.1 to +9.6
+tile registers against the mean, FF           -24.1 to -19.7      -33.8 to -21.2
+SRAM clock pins against the mean, SS          -4.4 to +26.1       -17.2 to +26.6
+SRAM clock pins against the mean, FF          -4.3 to +17.3       -11.5 to +17.4
+delay buffers at a root                       0                   0
+hold buffers in the database (``hold*``)      3,074               3,423
+clock network power at SS / FF                2.75 / 4.53 mW      3.02 / 5.00 mW
+setup / hold WNS                              +10.0 / +8.5 ps     +8.6 / +5.0 ps
+============================================  ==================  ==================
+
+The routed figures include the two ECO rounds. The first round's 51 clock
+buffers at far clock pins of the broadcast's and the readout's gated branches
+moved those registers 50 to 90 ps later, which widened the spread. The hold
+buffers grew from 3,074 to 3,423, of which the two rounds inserted 226 and
+96. The worst
+setup path at a tile port has 149.8 ps, and the worst hold path at a tile
+port 38.5 ps at FF (``scan_in[1]`` into tile 0).
+
+The project's checks (``make checks``)::
+
+    flat_timing func SS PASS: setup worst slack 8.6 ps, total 0.0 ps
+    flat_timing shift SS PASS: setup worst slack 1798.7 ps, total 0.0 ps
+    flat_timing func FF PASS: hold worst slack 5.0 ps, total 0.0 ps
+    flat_timing shift FF PASS: hold worst slack 5.0 ps, total 0.0 ps
+    checks: 10 passed, 0 failed
+
+The four-state reset of the final top netlist, the scan ports of both
+levels, scan shift through all 18 chains and 23,335 flops, the floorplan
+checks and the SLVT share (tile 0.24%, top 1.25%) pass as well.
+
+``signoff run signoff/fmb_top.toml --record`` on the top gave::
+
+    figures: bench_mac_utilization_pct=97.18 bench_cycles=93379 synth_cells=21603 die_area_um2=79573 core_area_um2=78884 cell_area_um2=3643.1 wire_length_um=5.4812e+05 power_mw=129.31 period_ns=0.889 setup_slack_ns=0.008634 hold_slack_ns=0.004957 timed_endpoints=17662 exceptions=3 excepted_endpoints=18
+    SIGNOFF PASS fmb_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+and the tile's run beside it::
+
+    SIGNOFF PASS fmb_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+
+The top against its last sign-off (top of ffd4797, top-signoff-02):
+
+========================================  ===================  ===================
+Figure                                    top of ffd4797       this build
+========================================  ===================  ===================
+setup WNS at SS, func                     +8.8 ps              +8.6 ps
+hold WNS at FF, func and shift            +6.6 ps              +5.0 ps
+worst path                                into row_sram[3]     inside the readout
+SLVT share                                4.65%                1.25%
+port registers' skew at SS                41.0 ps              20.6 ps
+worst clock pin slew at TT                49.6 ps              42.4 ps
+top's registers, mean / spread at SS      580.4 / 156.5 ps     497.5 / 70.4 ps
+delay buffers at a root                   13                   0
+cell area (signoff's figure)              3,711.9 um2          3,643.1 um2
+wire                                      547,575 um           548,125 um
+power at TT on the workload               137.1 mW             129.3 mW
+static IR drop, VDD / VSS                 0.673% / 0.696%      0.671% / 0.694%
+DRC (258 rules), LVS, router              clean                clean
+flat timing, func FF hold                 -5.5 ps              +5.0 ps
+========================================  ===================  ===================
+
+The power fell mostly with the tile (8 x 1.0 mW). Not run on this build: a
+single uninterrupted ``make signoff THREADS=8`` in a fresh clone of commit
+f6837eb, which would repeat every stage above in about six hours.

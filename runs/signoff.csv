@@ -15,15 +15,15 @@ fmb_tile,timed_endpoints,10496
 fmb_tile,wire_length_um,89160.7
 fmb_top,bench_cycles,93379
 fmb_top,bench_mac_utilization_pct,97.18
-fmb_top,cell_area_um2,3711.91
+fmb_top,cell_area_um2,3643.08
 fmb_top,core_area_um2,78883.5
 fmb_top,die_area_um2,79573.1
 fmb_top,excepted_endpoints,18
 fmb_top,exceptions,3
-fmb_top,hold_slack_ns,0.006643
+fmb_top,hold_slack_ns,0.004957
 fmb_top,period_ns,0.889
-fmb_top,power_mw,137.098
-fmb_top,setup_slack_ns,0.008756
+fmb_top,power_mw,129.308
+fmb_top,setup_slack_ns,0.008634
 fmb_top,synth_cells,21603
 fmb_top,timed_endpoints,17662
-fmb_top,wire_length_um,547575
+fmb_top,wire_length_um,548125

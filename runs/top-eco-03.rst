@@ -76,3 +76,43 @@ On the top, before routing::
     legalising 121 new or resized cells around 28872 locked ones
     repaired, before routing: setup WNS at SS 8.8 ps, hold WNS at FF 5.1 ps, 3 pins over 300 ps
     wires cut on 242 nets, of 121 new or resized cells and of nets whose pins changed
+
+After routing, the round's 242 nets routed clean (violations 1,241, 109, 88,
+11, 11, then 0) in 75 minutes, almost all of it in the router's passes over
+the whole top. The final report then read hold met at every corner (+23.7 ps
+at SS, +13.4 ps at TT, +2.7 ps at FF), the clock pins at 49.7 ps at most at
+SS, and setup at SS -2.9 ps on one readout path::
+
+      34.8  820.9 v place8719/Y (BUFx6f_ASAP7_75t_L)
+     124.2  945.1 v eco2_buf_10632/Y (BUFx4_ASAP7_75t_L)
+                    -2.9   slack (VIOLATED)
+
+The BUFx4 that took 11 slow sinks of one net sits halfway to their centre
+and drives them all, which cost 11.7 ps on a path that had +8.8 ps. One slew
+miss was also left, 326.4 ps at ``_22950_/Y``, an INVx1 whose only sink is a
+tile's ``ex_act`` pin, which the round does not buffer.
+
+Both are mended without new wires by the VT swap, which now runs a second
+time after this round (``swap2``, on the round's own extraction), and which in
+that run also gives a logic cell driving more than 310 ps its SLVT twin::
+
+    extracted 5_5_eco2: setup WNS at SS -2.9 ps, hold WNS at FF 5.0 ps
+    swap pass 1: 4 endpoints under 8 ps at SS, 45 cells to SLVT, 11 kept for hold; setup WNS at SS 8.6 ps, hold WNS at FF 5.0 ps
+    slew 326.4 ps at _22950_/Y: INVx1_ASAP7_75t_L becomes INVx1_ASAP7_75t_SL
+    slew 314.2 ps at _22951_/Y: INVx1_ASAP7_75t_L becomes INVx1_ASAP7_75t_SL
+
+In a copy of that stage the inverter's output fell to 281.5 ps. The grouped
+buffer is the weak point of the round: a next pass at the round would give a
+many-sink net a buffer near the driver, or one for each cluster of sinks,
+rather than one at their centre.
+
+Two mistakes on the way cost a run each. The slew level was first set as an
+exported variable of the ``swap2`` target, which GNU make passes to the
+target's prerequisites, so the first swap also swapped four drivers, its
+database changed, and the second round started again. That run was stopped
+during routing, the Makefile now marks the variable ``private``, and the
+first swap's previous database was put back from a byte-identical copy made
+by running the same swap script on a copy of its input (``cmp``). The hash of
+the second round's inputs was then computed again by make, and the round's
+database, unchanged since it was made from exactly those inputs, was marked
+newer than that hash so that make would not route it again.

@@ -1,5 +1,5 @@
 views-check-02: hand-off views of the clean build, Liberty against the layout
-============================================================================
+=============================================================================
 
 ``make signoff THREADS=8`` in the clean build's clone (clean-build-01) ran
 ``make views`` at each level as part of its recipe: the abstract session once
@@ -53,3 +53,50 @@ in the Liberty, which keeps only the latest clock-to-output arrival of each
 edge. A hold check on ``rd_data`` at the level above is optimistic by that
 much. Against the tile of views-check-01, the new tree brings the clock
 39 to 41 ps earlier at SS (latest register 154.1 ps against 195.1 ps).
+
+Top, in ps (commit f6837eb)
+---------------------------
+
+======  ===============================  ========  ========  ========  ======
+Corner  Check, port                      Liberty   nominal   with OCV  slack
+======  ===============================  ========  ========  ========  ======
+SS      clock earliest (u_tile7/clk)     307.49    307.49    292.11
+SS      clock latest (a readout sum)     525.82    525.82    552.11
+SS      registers' mean                            474.29    474.73
+SS      input setup, out_ready           -110.32   -110.32   -82.02    54.09
+SS      input hold, out_ready            362.59    362.59    392.76    66.15
+SS      output latest, stat_error        696.66    697.21    732.07    309.86
+SS      output earliest, out_data[94]    616.39    593.36    563.70    88.79
+TT      clock earliest (u_tile7/clk)     251.20    251.20    238.64
+TT      clock latest                     422.71    422.71    443.85
+TT      registers' mean                            376.47    376.80
+TT      input setup, out_ready           -115.07   -115.07   -83.14    202.15
+TT      input hold, out_ready            297.65    297.65    321.05    12.34
+TT      output latest, out_data[3]       528.61    529.28    555.74    339.25
+TT      output earliest, out_data[94]    478.50    461.46    438.39    88.99
+FF      clock earliest (u_tile7/clk)     217.99    217.99    207.09
+FF      clock latest                     363.38    363.38    381.55
+FF      registers' mean                            319.82    320.10
+FF      input setup, out_ready           -93.30    -93.29    -65.90    243.02
+FF      input hold, out_ready            261.22    261.22    280.74    1.86
+FF      output latest, out_data[3]       434.36    435.01    456.76    380.11
+FF      output earliest, out_data[94]    398.36    384.64    365.41    66.82
+======  ===============================  ========  ========  ========  ======
+
+::
+
+    liberty_check top SS PASS: the Liberty's values are within 2.0 ps
+    liberty_check top TT PASS: the Liberty's values are within 2.0 ps
+    liberty_check top FF PASS: the Liberty's values are within 2.0 ps
+    pin order PASS: fmb_top, 431 signal pins in order
+
+The differences are of the same kinds as at the tile: the latest output 0.5
+to 0.7 ps lower in the Liberty, the earliest 13.7 to 23.0 ps later. With the
+designed trunk the top's clock spreads less than with the builder's tree: the
+earliest sink (a tile's clock pin) is 307.5 ps at SS against 268.1 ps, the
+latest register 525.8 ps against 663.4 ps, and the registers' mean without
+derates 474.3 ps against 554.8 ps (views-check-01).
+
+The hold slack of ``out_ready`` at FF in this session, 1.86 ps, is timed
+without the driving cell, as the views are written. Sign-off drives every
+input with a BUFx4, and its own hold figure at FF is given in clean-build-01.

@@ -16,39 +16,43 @@ beats. The design is described in `doc/specification.rst` and every port in
 
 ## Status
 
-The tile is signed off from the committed scripts: the clean build's
-`make signoff THREADS=8`, in a fresh clone, gives `SIGNOFF PASS` for it
-(27 checks, commit 1fdd007, runs/clean-build-01.rst). The top's last
-`SIGNOFF PASS` is that of the build of commit ffd4797, with the builder's
-clock tree and the previous tile (runs/top-signoff-02.rst). In the clean
-build the top came out of its ECO with hold at -21.1 ps at FF, 12 slew misses
-and two slow clock pins, which a sign-off run on that database confirmed
-(runs/top-eco-03.rst). A second ECO round on the routed parasitics was added
-for them, and the clean build continues with it. The top is therefore not
-signed off from the committed scripts, and the table's routed top figures
-come from the build of ffd4797 unless a row names another run.
+Both levels give `SIGNOFF PASS` on the clean build: a fresh clone with an
+empty build folder, taken from commit d75ed33 through the stage changes of
+this pass to commit f6837eb, whose stage databases are the ones signed off
+(runs/clean-build-01.rst). The tile passed 27 checks, and the top passed
+28 checks with its figures recorded in runs/signoff.csv. The project's
+own checks (`make checks`: flat timing, scan shift through all chains,
+four-state reset, scan ports, floorplan, pin sides, macro orientation,
+routing layers and SLVT share) pass, 10 of 10. This is not yet release 1.0: the build was
+resumed across sessions and stage changes, and parts of `make signoff` were
+run by hand beside each other to fit the session, so one uninterrupted
+`make signoff THREADS=8` in a fresh clone of the final commit has not been
+run. The table's figures come from the clean build unless a row names
+another run.
 
-- The top's clock is a designed trunk up the central channel with the tiles
+- The top's clock is a designed trunk up the central channel, with the tiles
   on its splits and the top's registers, gates and SRAMs balanced to the
-  tiles' registers (specification, section Clocking). At the tree stage of
-  the clean build it has no root delay chain, the tiles' registers sit
-  within 10 ps of the top's mean at SS (20 to 24 ps early at FF), and the
-  top's registers spread over 54 ps against 137 ps with the builder's tree
-  (runs/clean-build-01.rst, runs/top-cts-02.rst).
-- The tile's tree is its own, four cells deep, with a mean insertion of
-  144 ps at SS routed against the builder's 191 ps (runs/tile-cts-02.rst).
-- The `{D}` tokens were removed from the ABC script, and both netlists
-  stayed byte-identical (runs/synth-abc-01.rst). The ECO and swap stages
-  share one opening procedure, the ECO no longer counts the locked well taps
-  and sets its layers once (the tile's ECO routed 328 changed nets again
-  instead of every net), and the placement stages drop `scan_en`'s setup
-  check as the later stages did.
+  tiles' registers (specification, section Clocking). Routed, it has no root
+  delay chain, the tiles' registers sit within 9.6 ps of the top's mean at SS
+  (21 to 34 ps early at FF), the top's registers spread over 70.4 ps against
+  156.5 ps with the builder's tree, the port registers' skew is 20.6 ps
+  against 41.0 ps, and the top needs 1.25% SLVT cells against 4.65%
+  (runs/clean-build-01.rst).
+- The tile's own tree is four cells deep, with a mean insertion of 144 ps at
+  SS routed against the builder's 191 ps (runs/tile-cts-02.rst).
+- The ECO now has a second round on the routed parasitics, followed by a
+  second VT swap, because the first round times its new buffers without their
+  input wires (runs/top-eco-03.rst).
+- The `{D}` tokens were removed from the ABC script, the ECO and swap stages
+  share one opening procedure, the ECO routes only the nets it changed, and
+  the placement stages drop `scan_en`'s setup check (runs/synth-abc-01.rst,
+  runs/clean-build-01.rst).
 - Flat timing counts the stream budgets from the top's own registers, as the
-  top does, and passes on the signed-off databases (runs/flat-timing-01.rst).
-- The hand-off views gained netlists with and without supplies, each
-  Liberty checked against the level's routed timing, and the LEF's pin order
-  checked against the integration notes (runs/views-check-01.rst). The integration
-  notes are in `doc/integration.rst`.
+  top's SDC and the Liberty views do (runs/flat-timing-01.rst).
+- The hand-off views of both levels, with each Liberty checked against the
+  level's routed timing and the LEF's pin order against the integration
+  notes, were made by the clean build (runs/views-check-02.rst). The
+  integration notes are in `doc/integration.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -61,57 +65,61 @@ come from the build of ffd4797 unless a row names another run.
 | Tile SLVT share | at most 32% | 0.24% routed | runs/clean-build-01.rst |
 | Tile utilization | 58% at start | 57.9% start, 62.5% routed | runs/tile-route-01.rst, runs/clean-build-01.rst |
 | Tile clock, own tree | shallower than the builder's | 144.4 ps mean insertion at SS routed (190.7 ps with the builder's), 37.5 ps skew, 110 buffers | runs/tile-cts-02.rst, runs/clean-build-01.rst |
-| Tile sign-off from the committed scripts | SIGNOFF PASS | SIGNOFF PASS, figures recorded in runs/signoff.csv; power 7.71 mW at TT, IR drop 0.39% | runs/clean-build-01.rst |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, figures recorded in runs/signoff.csv; power 7.71 mW at TT, IR drop 0.39% | runs/clean-build-01.rst |
 | Top size | 15,000 cells estimated | 21,622 at synthesis | runs/top-place-04.rst |
 | Top setup at SS, placed | WNS no worse than -45 ps | +21.3 ps | runs/top-place-05.rst |
-| Top setup at SS / hold at FF, routed | met | +8.8 ps / +6.6 ps, both modes (before the ECO -12.6 ps / -8.2 ps) | runs/top-signoff-02.rst, runs/top-swap-01.rst |
-| Top slew | at most 320 ps on nets, 60 ps at clock pins | all nets within; 49.6 ps at the worst clock pin at TT | runs/top-signoff-02.rst |
-| Top port registers' skew | at most 44.45 ps | 41.0 ps at SS | runs/top-signoff-02.rst |
-| Top detailed route | no violation | 0 after the ECO's reroute of 461 nets | runs/top-eco-02.rst |
-| Top global route | no overflow | no overflow, M3 41%, M5 46%, M7 34% | runs/top-route-01.rst |
-| Top own region | 54% at start | 54.3% start, 55.9% placed | runs/top-place-05.rst |
-| Top SLVT share | at most 32% | 4.65% routed (648 cells swapped by the swap stage) | runs/top-swap-01.rst |
-| Top clock | tile pins early by the tile's insertion | registers' mean 580.4 ps at SS, 156.5 ps spread; tiles' pins 296 to 425 ps, SRAMs 527 to 651 ps at SS | runs/top-cts-01.rst, runs/top-swap-01.rst, runs/top-signoff-02.rst |
-| Top clock, designed trunk (tree stage of the clean build, not yet routed) | tiles' registers within about 20 ps of the top's mean, no root delay chain | tiles +4.8 to +9.8 ps at SS, -24.1 to -19.7 ps at FF; registers' spread 53.9 ps at SS; 0 root delay buffers; 3,074 hold buffers (4,419 with the builder's); setup +10.0 ps, hold +8.5 ps; after global routing -0.3 ps and -3.1 ps (builder's -22.7 and -13.8) | runs/clean-build-01.rst |
-| Static IR drop | 3% per rail (1% tile, 2% top) | tile 0.39%; top 0.67% VDD, 0.70% VSS, workload activity and the SRAMs' estimated power | runs/clean-build-01.rst, runs/top-signoff-02.rst |
-| Top DRC and LVS | clean | clean (258 rules), 7 of 7 | runs/top-signoff-02.rst |
-| Top power | no target | 137.1 mW at TT on the workload, of which tiles and SRAMs 124.0 mW (SRAMs estimated), leakage 1.48 mW | runs/top-signoff-02.rst |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, recorded in runs/signoff.csv | runs/top-signoff-02.rst |
-| Flat timing across the levels | met | func SS +8.3 ps, func FF +1.5 ps, shift SS +1,770.5 ps, shift FF +1.5 ps, with the budgets counted from the top's own registers | `scripts/flat_timing.sh`, runs/flat-timing-01.rst |
-| Scan shift, scan ports, four-state reset | pass | pass at both levels (top: 18 chains, 23,335 flops) | `make checks`, runs/top-signoff-02.rst |
-
-The RTL is frozen at commit cc71cbf. Each level, signed off on its own,
-met timing routed and extracted at every corner, and equivalence, gatesim,
-the bench, coverage and mutants pass on it (runs/top-signoff-02.rst). No
-report since has called for an RTL change.
+| Top setup at SS / hold at FF, routed | met | +8.6 ps / +5.0 ps, both modes | runs/clean-build-01.rst |
+| Top slew | at most 320 ps on nets, 60 ps at clock pins | all nets within (306.4 ps worst at SS); 42.4 ps at the worst clock pin at TT | runs/clean-build-01.rst, runs/top-eco-03.rst |
+| Top port registers' skew | at most 44.45 ps | 20.6 ps at SS | runs/clean-build-01.rst |
+| Top detailed route | no violation | 0, after both ECO rounds | runs/clean-build-01.rst, runs/top-eco-03.rst |
+| Top global route | no overflow | no overflow | runs/clean-build-01.rst |
+| Top own region | 54% at start | 54.3% start | runs/top-place-05.rst, `make checks` |
+| Top SLVT share | at most 32% | 1.25% routed | runs/clean-build-01.rst |
+| Top clock, designed trunk | tiles' registers within about 20 ps of the top's mean, no root delay chain | tiles -9.1 to +9.6 ps at SS, -33.8 to -21.2 ps at FF; top's registers' spread 70.4 ps at SS (156.5 ps with the builder's tree); 0 root delay buffers (13); 3,423 hold buffers; clock power 3.02 mW at SS | runs/clean-build-01.rst, runs/top-cts-01.rst |
+| Static IR drop | 3% per rail (1% tile, 2% top) | tile 0.39%; top 0.671% VDD, 0.694% VSS, workload activity and the SRAMs' estimated power | runs/clean-build-01.rst |
+| Top DRC and LVS | clean | clean (258 rules), 7 of 7 | runs/clean-build-01.rst |
+| Top power | no target | 129.3 mW at TT on the workload, of which the tiles 61.6 mW (SRAMs estimated) | runs/clean-build-01.rst |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, recorded in runs/signoff.csv | runs/clean-build-01.rst |
+| Flat timing across the levels | met | func SS +8.6 ps, func FF +5.0 ps, shift SS +1,798.7 ps, shift FF +5.0 ps, with the budgets counted from the top's own registers | `scripts/flat_timing.sh`, runs/clean-build-01.rst |
+| Scan shift, scan ports, four-state reset | pass | pass at both levels (top: 18 chains, 23,335 flops) | `make checks`, runs/clean-build-01.rst |
+The RTL is frozen at commit cc71cbf. On the clean build each level, signed
+off on its own, met timing routed and extracted at every corner, and
+equivalence, gatesim, the bench, coverage and mutants pass on it
+(runs/clean-build-01.rst). No report since the freeze has called for an RTL
+change.
 
 Closed: the interface and specification, the reference model and cases, the
 full-size RTL of both levels, the testbench with its mutants and coverage
-(in CI), the constraints of both modes, the flow to GDS with scripted ECO
-and VT-swap stages, the designed clock structure of both levels at the tree
-stage, hand-off views at both levels with their checks, the integration
-notes, and the project's own checks in `make signoff`.
+(in CI), the constraints of both modes, the flow to GDS with two scripted ECO
+rounds and two VT-swap stages, the designed clock structure of both levels,
+sign-off of both levels on the clean build, flat timing, hand-off views at
+both levels with their checks, the integration notes, and the project's own
+checks in `make signoff`.
 
 Open:
 
-- The top's sign-off from the committed scripts. Its clean build continues
-  from the stage databases it has saved with the second ECO round
-  (runs/clean-build-01.rst, runs/top-eco-03.rst), and the table's routed top
-  figures come from the build of ffd4797 until then.
+- Release 1.0. One uninterrupted `make signoff THREADS=8` in a fresh clone of
+  the final commit has not been run. The clean build was resumed across two
+  sessions and two flow changes, one stage database was put back from a
+  byte-identical copy after a Makefile mistake, and the last sign-off steps
+  ran by hand beside each other (runs/clean-build-01.rst, runs/top-eco-03.rst).
 - The first ECO round times its new buffers without their input wires, so
   its hold repair behind new clock buffers falls about 30 ps short at FF. The
-  second round mends what is left on routed parasitics, and the cause, the
-  slow clock pins on the broadcast's and the readout's gated branches after
+  second round mends what is left on routed parasitics. The cause, slow
+  clock pins on the broadcast's and the readout's gated branches after
   routing, lies in the tree stage (runs/top-eco-03.rst).
+- The second round gives all slow sinks of one net a single buffer at their
+  centre, which cost 11.7 ps of setup on one readout path that the second
+  swap then recovered (runs/top-eco-03.rst).
 - `flow/eco2.tcl` repeats the first round's legalising and rerouting steps
   from `flow/eco.tcl`. Moving them into `flow/eco_procs.tcl` would rerun the
   first round at both levels, so they stay until that stage is next rebuilt.
-- Flat timing on the two new levels. On the signed-off databases it passes
-  with only +1.5 ps of hold at FF inside a tile (runs/flat-timing-01.rst).
-- The designed trunk after detailed routing, the ECO and the swap stage. At
-  FF the tiles' registers come 20 to 24 ps before the top's mean, since the
-  balance is made at SS (design review C1), and the SRAMs' inputs needed
-  hold repair after global routing in top-cts-02 (-14.4 ps at FF).
+- When the second round has nothing to mend it copies its input, which keeps
+  the input's time stamp, so make runs the tile's second round again (about
+  a minute) on every call.
+- At FF the tiles' registers come 21 to 34 ps before the top's mean, since
+  the balance is made at SS (design review C1). Hold at the tile ports is
+  met with 38.5 ps to spare.
 - The northern SRAMs reach their registers' arrival only through five or six
   BUFx12 stages in series, because no register tree runs beside them.
 - The tile's own tree spreads its registers over 37.5 ps at SS against
@@ -119,11 +127,11 @@ Open:
 - The top's functional SDC keeps one exception, the setup of `scan_in`,
   whose structure `scripts/check_scan_ports.tcl` proves on each level.
 - `flow/top/clock.tcl` repeats the builder's call of `flow/cts.tcl` and the
-  small placement procedures of `flow/tile/clock.tcl`. They are left as they
-  are, because moving them into a shared file would rerun both levels' trees
-  under the clean build that is under way.
-- This is not yet release 1.0: the hand-off views and integration notes
-  still carry the figures of the earlier builds.
+  small placement procedures of `flow/tile/clock.tcl`. Moving them into a
+  shared file would rerun both levels' trees.
+- Estimates: the SRAM power (2.0, 1.2 and 0.8 mW), the power and IR drop
+  that rest on it, and every SRAM path's slack, since the kit's SRAM views
+  are abstract and typical only (`doc/integration.rst`).
 
 ## What is needed
 
@@ -159,7 +167,7 @@ project's own checks (`scripts/run_checks.sh`, summary in
 | `make model` | regenerates `tests/cases/` from the reference model |
 | `make synth` | `build/LEVEL/1_synth.v` and its cell count |
 | `make place` | floorplan, pins, macros, power grid, scan swap, placement and the placed timing reports |
-| `make final` | clock tree, routing, ECO, VT swap, second ECO round, fill and the final reports |
+| `make final` | clock tree, routing, ECO, VT swap, second ECO round, second VT swap, fill and the final reports |
 | `make gds`, `make views` | GDS, and the hand-off views: GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, SDCs |
 | `make scan-sim` | shifts a pattern through every chain of the routed netlist |
 | `make abstract` | the level's LEF and Liberty (SS, TT, FF), which the top reads for the tile |
@@ -173,7 +181,9 @@ on the paths under the margin at SS into SLVT cells of the same footprint,
 keeping cells with less hold slack than the guard at FF. No wire is changed.
 `make eco2` then mends hold, slew and slow clock pins that are left, on the
 routed parasitics, and routes the changed nets again. A level with nothing to
-mend keeps its database as it is.
+mend keeps its database as it is. `make swap2` repeats the swap on that
+result and also gives a logic cell whose output slew at SS is over 310 ps
+its SLVT twin.
 `build/` is a link to a folder outside the checkout. Every stage saves a
 database and reruns only when the content of its inputs changes.
 
