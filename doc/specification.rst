@@ -515,28 +515,33 @@ picosecond less in the tile is a picosecond less that the top's register
 groups need in stages, and less clock path that is not common to a tile and
 the top.
 
-Measured arrivals at the tree stage
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Measured arrivals
+~~~~~~~~~~~~~~~~~
 
-The tree stage of the clean build (runs/clean-build-01.rst), on the tile with
-its own tree, gave these arrivals, midway between early and late. The tiles'
-registers are their clock pins plus the tile's Liberty insertion, the latest
-register at SS and the earliest at FF.
+The clean build (runs/clean-build-01.rst), on the tile with its own tree,
+gave these arrivals at the tree stage and routed, after both ECO rounds,
+midway between early and late. The tiles' registers are their clock pins
+plus the tile's Liberty insertion, the latest register at SS and the
+earliest at FF.
 
-============================================  ==================  ==================
-Figure                                        SS                  FF
-============================================  ==================  ==================
-top's registers, mean and spread              467.1 ps, 53.9 ps   304.1 ps, 34.2 ps
-tile clock pins                               317.8 to 322.8 ps   215.0 to 219.4 ps
-tile registers against the mean               +4.8 to +9.8 ps     -24.1 to -19.7 ps
-SRAM clock pins against the mean              -4.4 to +26.1 ps    -4.3 to +17.3 ps
-launch and capture side of the worst tile     309 and 264 ps      107 and 107 ps
-port paths, from where their clocks part      (centre)            (a split)
-============================================  ==================  ==================
+============================================  ==================  ==================  ==================  ==================
+Figure                                        tree stage, SS      tree stage, FF      routed, SS          routed, FF
+============================================  ==================  ==================  ==================  ==================
+top's registers, mean and spread              467.1 ps, 53.9 ps   304.1 ps, 34.2 ps   497.5 ps, 70.4 ps   328.4 ps, 57.0 ps
+tile clock pins                               317.8 to 322.8 ps   215.0 to 219.4 ps   334.3 to 353.1 ps   229.6 to 242.2 ps
+tile registers against the mean               +4.8 to +9.8 ps     -24.1 to -19.7 ps   -9.1 to +9.6 ps     -33.8 to -21.2 ps
+SRAM clock pins against the mean              -4.4 to +26.1 ps    -4.3 to +17.3 ps    -17.2 to +26.6 ps   -11.5 to +17.4 ps
+launch and capture side of the worst tile     309 and 264 ps      107 and 107 ps      334 and 269 ps      123 and 115 ps
+port paths, from where their clocks part      (centre)            (a split)           (centre)            (south split)
+============================================  ==================  ==================  ==================  ==================
+
+Routed, the first ECO round's clock buffers at far pins of two gated
+branches move those registers later, which widens the spread of the top's
+registers (runs/top-eco-03.rst).
 
 The balance is made at SS. At FF the tile's tree takes a smaller share of its
 SS delay than the top's trunk and wires do, so the tiles' registers come
-about 20 ps early there. With the OCV derate on each side, a tile port path whose
+about 20 ps early there (21 to 34 ps routed). With the OCV derate on each side, a tile port path whose
 clocks part at the centre carries about 29 ps of setup pessimism at SS,
 against about 48 ps with the builder's tree, whose paths parted at the first
 buffer after the clock pin. Scan shift uses the same tree in mode ``shift``,
