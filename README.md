@@ -112,8 +112,9 @@ Open:
   centre, which cost 11.7 ps of setup on one readout path that the second
   swap then recovered (runs/top-eco-03.rst).
 - `flow/eco2.tcl` repeats the first round's legalising and rerouting steps
-  from `flow/eco.tcl`. Moving them into `flow/eco_procs.tcl` would rerun the
-  first round at both levels, so they stay until that stage is next rebuilt.
+  from `flow/eco.tcl`, and its buffer procedure follows `buffer_clock_pin`
+  in `flow/eco_procs.tcl`. Moving them into one place would rerun the first
+  round at both levels, so they stay until that stage is next rebuilt.
 - When the second round has nothing to mend it copies its input, which keeps
   the input's time stamp, so make runs the tile's second round again (about
   a minute) on every call.
