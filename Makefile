@@ -243,12 +243,15 @@ $(BUILD)/5_4_swap.odb: $(HASH)/swap.sha
 
 # Second ECO round on the swapped level, with every routed net's extracted parasitics: hold,
 # slew on long wires and slow clock pins that the first round's new wires brought
+# A level with nothing to mend gets a copy of its input, which keeps the input's time, so the
+# database is touched to stay newer than its hash.
 $(HASH)/eco2.sha: FORCE $(BUILD)/5_4_swap.odb flow/eco2.tcl flow/eco_procs.tcl flow/extract.tcl $(LATE)
 	$(call hash_recipe,,$(SETTINGS))
 $(BUILD)/5_5_eco2.odb: export EXTRACT := 5_4_swap
 $(BUILD)/5_5_eco2.odb: $(HASH)/eco2.sha
 	$(call openroad_stage,extract)
 	$(call openroad_stage,eco2)
+	@touch $@
 
 # The same swap once more, since the second round's new wires can cost a few ps of setup,
 # and a cell that still drives a slow output takes its SLVT twin. The slew level is private,

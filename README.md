@@ -115,9 +115,10 @@ Open:
   from `flow/eco.tcl`, and its buffer procedure follows `buffer_clock_pin`
   in `flow/eco_procs.tcl`. Moving them into one place would rerun the first
   round at both levels, so they stay until that stage is next rebuilt.
-- When the second round has nothing to mend it copies its input, which keeps
-  the input's time stamp, so make runs the tile's second round again (about
-  a minute) on every call.
+- The second round starts only on hold at FF, setup at SS, slew or slow
+  clock pins. A hold miss at SS or TT alone would pass it by, although its
+  hold repair covers SS once it runs. The last swap's slew pass has no hold
+  guard and may swap a flop, which the setup passes never do.
 - At FF the tiles' registers come 21 to 34 ps before the top's mean, since
   the balance is made at SS (design review C1). Hold at the tile ports is
   met with 38.5 ps to spare.
