@@ -174,9 +174,10 @@ signed off before, and so did its LEF and three Liberty files, which the top
 reads. The tile's last stage scripts are those of commit a7ee483. At commit
 f6837eb the swap script gained a pass that is off for the first swap, and
 copies of the tile's two swap stages run with the new script gave the same
-databases byte for byte, so the tile was not built again. A later check of
-the Makefile ran the tile's first swap at f6837eb's script in the build
-itself, and it again gave its database byte for byte.
+databases byte for byte, so the tile was not built again. Later checks of
+the Makefile ran the tile's first swap, second round and second swap at
+f6837eb's scripts in the build itself, and each gave its database byte for
+byte.
 
 To fit the session, the steps of ``make signoff`` then ran by hand, beside
 each other, with the recipe's own commands: ``make LEVEL=tile final views``,
