@@ -6,7 +6,8 @@ together with its fix and the test or run that covers it. Rows R1 to R10 come
 from the review of the first plan, rows S1 to S3 from the second, and rows
 C1 to C15 from the review of the designed clock structure (specification,
 section Clocking).
-Bench runs are named by their plusargs, as in the Nkongsamba-FMB
+
+Testbench runs are named by their plusargs, as in the Nkongsamba-FMB
 specification (section Reference model and test cases), and all of them pass
 in sign-off's bench check at EXP_PES = 13. Where the covering run has not
 been made yet, the row says so.
@@ -106,7 +107,7 @@ been made yet, the row says so.
      - The flow's top floorplan stage sizes the channel from the busiest
        cut, 19.10 um for its 712 nets, and the tile trunk runs on M5 and M7
        over the SRAM columns with sparse straps (387 nets on 684 tracks).
-     - The top's global route after placement (top-place-04): no overflow,
+     - The top's global route after placement (top-place-04) has no overflow,
        with M3 at 43%, M5 at 47% and M7 at 33% of their tracks. The route
        guides of top-floorplan-01 show 1,063 nets crossing the spine at the
        feeder's height. The congestion map of the routed top is not made yet.
@@ -118,8 +119,8 @@ been made yet, the row says so.
        at 58% and 1:2, the spine from the busiest cut, and the south band's
        height closes the own region at 54%.
      - The floorplan check (``scripts/check_floorplan.tcl``) on the placed
-       top (top-place-04): own region 54.3% at the start and 55.9% placed,
-       every item passes. CI runs the same check on the placed tile.
+       top (top-place-04) passes every item, with the own region at 54.3% at
+       the start and 55.9% placed. CI runs the same check on the placed tile.
    * - S1
      - With EXP_PES = 16, E = 17 and Cin = 4, the strip's second pass has one
        real value. A tile told only of the drain's start stepped through all
@@ -144,8 +145,8 @@ been made yet, the row says so.
      - The projection banks have their own 64-bit read bus and the scale
        table its own 32-bit read and write buses, as in the RTL. The busiest
        cut was recounted with them at 1,099 nets.
-     - ``+test=workload``: 97.18%, so the passes do not stretch. The top's
-       global route after placement has no overflow (R9).
+     - ``+test=workload`` gives 97.18%, and the passes do not stretch. The
+       top's global route after placement has no overflow (R9).
    * - S3
      - Two configurations before any expansion packet left the second waiting
        for the open layer, whose packets were queued behind it, so
@@ -168,13 +169,13 @@ been made yet, the row says so.
        0.497), so the rule could not pass at both corners.
      - serious
      - The flat run now counts the budgets from the same registers as the
-       top: the top's SDC takes its reference from ``port_reference``, which
+       top. The top's SDC takes its reference from ``port_reference``, which
        in a flat session picks the top register nearest the top's own mean.
        The flat check holds that reference within 5 ps of the mean and
        reports the tiles' offset.
-     - ``scripts/flat_timing.sh`` on the signed-off databases: reference
-       0.1 ps off the top's mean at FF, tiles 20.5 ps early, func FF hold
-       +1.5 ps (was -5.5 ps against the old reference).
+     - ``scripts/flat_timing.sh`` on the signed-off databases gives a
+       reference 0.1 ps off the top's mean at FF, tiles 20.5 ps early and
+       func FF hold +1.5 ps (-5.5 ps against the old reference).
    * - C2
      - The balance aimed the top's groups at the tile's latest register at
        SS with the 5% late derate, while the budgets and the clock report
@@ -189,11 +190,12 @@ been made yet, the row says so.
      - The tile port budgets (533 and 356 ps) add up to the period and leave
        no room for uncertainty and OCV on a path that uses both.
      - moderate
-     - None in the budgets, which are the interface specification's 60/40 split. Each
-       level's own timing counts its 27 ps and its derates inside its share,
-       and the tile's ports are registered on both sides, so a real path
-       uses little of either share. Flat timing is the check of the sum.
-     - ``scripts/flat_timing.sh``: func SS setup across the levels.
+     - None in the budgets, which are the 60/40 split of the interface
+       specification. Each level's own timing counts its 27 ps and its derates
+       inside its share. Because the tile's ports are registered on both
+       sides, a real path uses little of either share. Flat timing is the
+       check of the sum.
+     - ``scripts/flat_timing.sh``, func SS setup across the levels.
    * - C4
      - The figures came from the top's tree stage on the previous tile, so
        they do not describe the tile of the new tree.
@@ -210,9 +212,9 @@ been made yet, the row says so.
        global routing).
      - top-cts-02, global route.
    * - C6
-     - Hold at the stream inputs at FF: a register at the top's mean with a
-       minimum input delay of 0 needs about 24 ps plus its hold time that a
-       pin beside it does not give.
+     - Hold at the stream inputs at FF. A register at the top's mean with a
+       minimum input delay of 0 needs about 24 ps plus its hold time, which
+       a pin beside it does not give.
      - moderate
      - None in the budget. Hold repair pads each input path, as it did on
        the signed-off top, and the interface now states the outside's hold
@@ -224,21 +226,22 @@ been made yet, the row says so.
      - Both levels take a minimum input and output delay of 0 ps against
        their own registers' mean, and the flat check times hold across the
        boundary.
-     - ``scripts/flat_timing.sh``: func and shift FF hold.
+     - ``scripts/flat_timing.sh``, func and shift FF hold.
    * - C8
      - Hold between register groups at SS is not planned, and groups with
        different stage counts drift apart at FF.
      - moderate
      - Repair fixes hold at SS and FF in one session, and sign-off checks
        both. The per-group means at both corners are reported.
-     - Sign-off timing at every corner; the clean build's clock report.
+     - Sign-off timing at every corner and the clock report of the clean
+       build.
    * - C9
      - Scan shift times every Q to SI hop, which the functional mode leaves
        untimed.
      - moderate
      - The repair stages leave ``scan_en`` free, so shift paths get hold
        repair with the functional ones, and sign-off times mode ``shift``.
-     - Sign-off timing, ``hold/shift/FF``; ``make scan-sim``.
+     - Sign-off timing (``hold/shift/FF``) and ``make scan-sim``.
    * - C10
      - The SRAM timing was not given, and an SRAM balanced to the mean of
        its drivers and readers comes up to half their spread after its
@@ -247,7 +250,8 @@ been made yet, the row says so.
      - The specification now gives the SRAMs' clock-to-output, hold and
        derate as estimates. The target stays, because the write-side paths
        into the SRAMs were the top's worst setup paths (+8.8 ps).
-     - Sign-off timing at the SRAM inputs; top-cts-02 after global route.
+     - Sign-off timing at the SRAM inputs and top-cts-02 after global
+       route.
    * - C11
      - The interface gave ``scan_en`` and ``scan_in`` the stream inputs'
        functional budget, which the west pins cannot meet at 889 ps.
@@ -255,7 +259,8 @@ been made yet, the row says so.
      - ``scan_en`` is constant in mode ``func`` and ``scan_in`` has only its
        hold timed there, with the written reason in the SDC. The interface
        table now says so.
-     - ``scripts/check_scan_ports.tcl``; sign-off's sdc and exceptions.
+     - ``scripts/check_scan_ports.tcl`` and the sdc and exceptions checks of
+       sign-off.
    * - C12
      - The boundary between the groups of taps 1 and 2 lies at the centre
        node's height, inside the feeder, so short paths between its
@@ -279,7 +284,7 @@ been made yet, the row says so.
      - None. About ten clock nets cross the cut against 1,099 signal nets.
      - Top global route with no overflow.
    * - C15
-     - Stated figures did not add up: a tile is 83.5 um of wire from its
+     - Stated figures did not add up. A tile is 83.5 um of wire from its
        split, not 56, and the south band below the tiles is 23.76 um tall.
      - minor
      - Corrected in the specification.

@@ -6,9 +6,9 @@ them. Each engine is one ASAP7 hard macro, ``fmb_top``, with one clock,
 ``clk``, at 889 ps (1.125 GHz). Inside it, hardened tiles (``fmb_tile``)
 stand on both sides of a spine of SRAMs (see the specification, section
 Floorplan). Its streams on the south edge connect it to the NPU scratchpad,
-which abuts that edge. Each figure below names the run
-that measured it, on the databases of the clean build (runs/clean-build-01.rst),
-whose stage scripts are those of commit f6837eb.
+which abuts that edge. Each figure below names the run that measured it, on
+the databases of the clean build (runs/clean-build-01.rst), whose stage
+scripts are those of commit f6837eb.
 
 Views
 -----
@@ -20,12 +20,12 @@ tile's have the same names with ``fmb_tile``.
 =======================================  ===========================================================================
 File                                     Contents
 =======================================  ===========================================================================
-``fmb_top.gds``                          layout with the tiles' layout inside, and empty SRAM cells, since the kit
+``fmb_top.gds``                          layout with the tiles' layout inside, and empty SRAM cells, since the PDK
                                          ships only their LEF
 ``fmb_top.lef``                          abstract: outline, signal and supply pins, obstructions on M1 to M9 over
                                          the whole core
 ``fmb_top_SS.lib`` (``_TT``, ``_FF``)    timing model at SS, TT and FF, one timing session a corner
-``fmb_top_SS.spef`` (``_TT``, ``_FF``)   parasitics, the same three times, since the kit has one set of extraction
+``fmb_top_SS.spef`` (``_TT``, ``_FF``)   parasitics, the same three times, since the PDK has one set of extraction
                                          rules
 ``fmb_top.v``                            netlist of the logic, without supplies, fill and taps
 ``fmb_top_pg.v``                         netlist with VDD and VSS on every cell, fill and taps included
@@ -50,12 +50,12 @@ check fails.
 
 Each Liberty is written by ``write_timing_model`` from the functional SDC,
 with clocks propagated through the built tree. The SDC is read without its
-driving cells, which the model would otherwise count into every arc. The
-model holds no derate, so the NPU's OCV derates must be applied to it (the
-specification gives those of sign-off, section Clocking). The SRAMs have a
-typical view only, which is used at every corner. No port path passes
-through an SRAM, so the port arcs do not rest on that view. VDD and VSS
-appear in the Liberty as inputs without arcs.
+driving cells, which the model would otherwise count into every arc. Because
+the model holds no derate, the OCV derates of the NPU must be applied to it
+(the specification gives those of sign-off, section Clocking). The SRAMs have
+a typical view only, which is used at every corner. No port path passes
+through an SRAM, so the port arcs do not rest on that view. VDD and VSS appear
+in the Liberty as inputs without arcs.
 
 The SDC files take the port budgets' reference (see the specification,
 section Reference edge) from ``port_reference clk`` in
@@ -74,8 +74,8 @@ its origin at the lower left. It is placed in R0, with the streams on the
 south edge against the scratchpad and clock, reset, scan and status on the
 west edge near the south corner. MY keeps the streams on the south edge but
 reverses their order, so a mirrored engine needs a mirrored scratchpad port.
-The LEF blocks M1 to M9 over the whole engine, so no NPU wire may cross it,
-and its supply pins are on M9.
+The LEF blocks M1 to M9 over the whole engine, and no NPU wire may cross it.
+Its supply pins are on M9.
 
 Pin order
 ---------
@@ -198,6 +198,7 @@ the final report of the clean build, where sign-off drives ``clk`` with a
 BUFx4, and there the top's registers span 468.8 to 539.2 ps at SS (70.4 ps).
 Each tile's registers lie within 9.6 ps of that mean at SS and 21 to 34 ps
 before it at FF (``make clock-report LEVEL=top``, clean-build-01).
+
 The NPU's tree must clock the scratchpad's registers together with the
 engine's own registers. It must therefore bring ``clk`` to the engine's pin
 earlier by the registers' mean with an ideal edge, the third column. The
@@ -237,8 +238,8 @@ The registers on the port paths lie within 20.6 ps of the mean at SS
 
 The Liberty keeps only the latest clock-to-output arrival for each edge. The
 earliest arrival at an output can be up to 23.0 ps sooner at SS (17.0 ps at
-TT, 13.7 ps at FF, on ``out_data[94]``), so a hold check on the engine's
-outputs against its Liberty is optimistic by that much.
+TT, 13.7 ps at FF, on ``out_data[94]``). A hold check on the engine's
+outputs against its Liberty is therefore optimistic by that much.
 
 Reset
 -----
@@ -301,9 +302,9 @@ of which the eight tiles           61.6 mW (7.71 mW each)       clean-build-01
 
 The drop limits are those of the specification (section Power). The activity
 comes from the workload run of the testbench. The SRAMs are counted at the
-power below, which is estimated because the kit's SRAM views are abstract.
-The power and the top's drop rest on these figures, so they are estimates as
-well.
+power below, which is estimated because the SRAM views of the PDK are
+abstract. The power and the top's drop rest on these figures and are therefore
+estimates as well.
 
 =======================  =====  ============  ===========
 SRAM                     Count  Power each    Total
@@ -341,8 +342,8 @@ What was not checked
 - Timing across both levels at once is a project check
   (``scripts/flat_timing.sh``), not part of sign-off. On the clean build it
   passes in both modes with the budgets counted from the top's own
-  registers, as the Liberty views count them: setup +8.6 ps at SS and hold
-  +5.0 ps at FF (clean-build-01).
-- Antennas. The kit has no antenna rules.
+  registers, as the Liberty views count them, with setup +8.6 ps at SS and
+  hold +5.0 ps at FF (clean-build-01).
+- Antennas. The PDK has no antenna rules.
 - The LEF against the GDS. No tool compares them, and no flow above the
   engine has read its LEF yet.

@@ -60,8 +60,8 @@ Stream transfers
 
 A word moves on a rising edge of ``clk`` at which valid and ready are both
 high. Every stream is registered on both sides inside the engine. The ready
-outputs and ``out_valid`` come straight from registers and never depend
-combinationally on an input. A source may raise valid at any time and must
+outputs and ``out_valid`` come straight from registers and do not depend
+combinationally on an input. A source may assert valid at any time and must
 then hold valid and data until the transfer. ``out_data`` holds its value
 while ``out_valid`` is high and ``out_ready`` is low.
 
@@ -176,6 +176,7 @@ state is unchanged. A configuration that meets a layer in ``tail`` holds the
 stream until the layer's last output beat has been sent, and only then is it
 judged for its length and its fields. The port's skid buffer can still take
 up to two words behind it before ``wgt_ready`` falls.
+
 Scales and projection weights may be sent several times in ``setup``, and the
 last write of an entry holds. An expansion-weight packet waits, with
 ``wgt_ready`` low, until one of the two weight buffers is free.
@@ -189,7 +190,8 @@ and later while the packet ahead of it is still being written or discarded.
 packet that it discards. ``stat_busy`` rises at the edge after the decoder
 reads an accepted configuration and falls at the edge at which the layer's last
 output beat moves. ``out_data`` changes only at an edge after which
-``out_valid`` is high, so it keeps the last beat while ``out_valid`` is low.
+``out_valid`` is high, and it therefore keeps the last beat while
+``out_valid`` is low.
 
 Activation rows
 ---------------
@@ -268,8 +270,8 @@ the accumulator's new value at the same edge. ``ex_first`` and ``ex_last``
 count only with ``ex_valid``.
 
 Drain. A drain of ``n`` real values (1 to EXP_PES) starts with ``dr_start``
-in cycle D. ``dr_valid`` is high in cycles D to D + 4n - 1, and low
-otherwise. Value ``i`` is the shadow of PE ``i``. Its scale is on
+in cycle D. ``dr_valid`` is asserted in cycles D to D + 4n - 1, and
+deasserted otherwise. Value ``i`` is the shadow of PE ``i``. Its scale is on
 ``dr_mult`` and ``dr_shift`` in cycles D + 4i to D + 4i + 3, and the tile
 reads the shadow at edge D + 4i + 2. The projection word of value ``i`` and
 sum ``j`` (j = 0 to 3) is on ``dr_weight`` in cycle D + 4i + 4 + j, and byte

@@ -7,7 +7,7 @@ requantization to INT8 with a clipped-ReLU bound, and a 1x1 projection to 32
 output channels, which is requantized again before it leaves. The engine is an
 ASAP7 hard macro with one clock, ``clk``, at 889 ps (1.125 GHz). It is built as
 eight copies of one hardened tile, ``fmb_tile``, under the top level,
-``fmb_top``, which holds the feeder, the sequencer, the packet decoder, the
+``fmb_top``, which contains the feeder, the sequencer, the packet decoder, the
 readout and the eleven SRAMs.
 
 What is seen at the top and tile ports is specified in the Nkongsamba-FMB
@@ -25,9 +25,10 @@ weight and adds the product into its INT32 accumulator. The array does
 
 A pass computes one group of EXP_PES expanded channels for the strip. The
 feeder sweeps the input channels in order and, inside each channel, the nine
-taps in row-major order (row above first, left column first), so a pass takes
-9 x Cin cycles. The first MAC of a pass loads the accumulators instead of
-adding to them. The last MAC copies every accumulator into its shadow register.
+taps in row-major order (row above first, left column first). A pass therefore
+takes 9 x Cin cycles. The first MAC of a pass loads the accumulators instead
+of adding to them. The last MAC copies every accumulator into its shadow
+register.
 
 While the next pass computes, the shadows drain one value every four cycles
 through the tile requantizer into eight projection PEs. Projection PE ``p``
@@ -73,7 +74,7 @@ the last kept bit and, on an exact tie, rounds to the even neighbour. A tie
 that rounds past a limit saturates (255 x 1 / 2^1 gives 127). With S of 40
 or more an expansion value is always 0, and with S of 38 or more a projection
 value is always 0, so the RTL may clamp the shift at those values without
-changing a result. S = 0 takes the product as it is, so it saturates unless
+changing a result. S = 0 takes the product as it is, which saturates unless
 the product is small.
 
 Layer shapes
@@ -162,30 +163,31 @@ Cycle    Event
 =======  ==============================================================================
 
 The weights and rows are taken to be ready whenever a pass may start. From
-then on a strip takes 203 cycles, so the array runs at about 23% of its peak
+then on a strip takes 203 cycles, and the array runs at about 23% of its peak
 on this shape. The drains and the readout set the pace, not the MACs.
 
-This shape is the reason why the tile takes values only under ``dr_valid``. A
-tile that always stepped through 13 shadows would read shadows 9 to 12 of
-drain 1 after the next strip's pass 0 has reloaded them at edge 124, and add
-those values into the finished strip's sums. With Cin of 6 or more the unused
-shadows would still be zero when read, so only short passes show the fault.
+This shape shows why the tile takes values only under ``dr_valid``. A tile
+that always stepped through 13 shadows would read shadows 9 to 12 of drain 1
+after pass 0 of the next strip has reloaded them at edge 124, and add those
+values into the sums of the finished strip. Only short passes show the fault,
+because with Cin of 6 or more the unused shadows would still be zero when
+read.
 
 Steady state of the sustained workload
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-At Cin = 32 a pass is 288 cycles and a full drain 52. Each drain ends more
-than 230 cycles before the next pass's last MAC, so no last MAC waits for a
-drain. Each expansion packet is 289 words, so in steady state a pass waits
-one cycle for its weights. The array then runs at 288 / 289 of its peak,
-times the partial-pass ceiling of 128 / 130.
+At Cin = 32 a pass is 288 cycles and a full drain 52. No last MAC waits for a
+drain, because each drain ends more than 230 cycles before the last MAC of the
+next pass. Each expansion packet is 289 words, and in steady state a pass
+therefore waits one cycle for its weights. The array then runs at 288 / 289 of
+its peak, times the partial-pass ceiling of 128 / 130.
 
 The readout window after a strip is 9 x Cin - 4n cycles, from the end of the
 last drain to the earliest start of the next strip's first drain. At Cin = 32
 it is 9 x 32 - 52 = 236 cycles when the last drain is full, and 244 in the
-workload, whose last drain has 11 values. The readout needs 135 of them, so at
-least 101 are spare. With a full last drain the readout holds the next drain
-only when 9 x Cin is below 187, that is for Cin of 20 or less.
+workload, whose last drain has 11 values. The readout needs 135 of them, which
+leaves at least 101 spare. With a full last drain the readout holds the next
+drain only when 9 x Cin is below 187, that is for Cin of 20 or less.
 
 Back-pressure and layer boundaries
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -198,15 +200,16 @@ the drain before it. No data is lost at any point of a stall.
 
 A configuration that meets a layer in its tail is held back by the decoder
 (see the interface specification, section Layer protocol). No drain, readout
-or pass of the old layer can then still be running, so the new layer's scale
-and projection writes never meet a read of the old layer.
+or pass of the old layer can then still be running, and the scale and
+projection writes of the new layer never meet a read of the old layer.
 
 Memories
 --------
 
-Every SRAM is single-port and sits behind a wrapper. The kit's fakeram models
-OR a write into the old word, so simulation uses our own behavioural models of
-the same macros, which write the whole word and start with every word X.
+Every SRAM is single-port and sits behind a wrapper. The fakeram models of the
+PDK OR a write into the old word. For this reason we simulate with our own
+behavioural models of the same macros, which write the whole word and start
+with every word X.
 
 =========================  ================  =====  ============================================
 Memory                     Macro             Count  Size
@@ -253,7 +256,7 @@ Scale table                  its own 32-bit write bus and      one read every fo
                              its own 32-bit read bus           the readout, one write a cycle in setup
 ===========================  ===============================  ================================================
 
-No two requests ever meet on one SRAM, so there is no arbitration. A row bank
+No arbitration is needed, because no two requests meet on one SRAM. A row bank
 is written only while it holds no row that a pass can still read, and the
 feeder reads the other three. An expansion packet fills only the buffer that is
 not being read, and waits while both are in use. Scale and projection writes
@@ -286,22 +289,21 @@ pin edge faces east. Between stacked tiles there is a channel of at most
 
 The SRAMs stand in two columns inside the spine with their pin edges facing
 each other across a central logic channel, in orientation R0 or MY only. The
-feeder, the sequencer and the broadcast registers sit in the central channel
-at mid-height, and each column is stacked outwards from the feeder, so that
-the banks read in every cycle are the nearest. From the south, the west
-column holds the scale table and row banks 0 and 1 below the feeder and row
-banks 2 and 3 above it. The east column holds expansion banks 0 and 1 and
+feeder, the sequencer and the broadcast registers are placed in the central
+channel at mid-height, and each column is stacked outwards from the feeder, so
+that the banks read in every cycle are the nearest. From the south, the west
+column contains the scale table and row banks 0 and 1 below the feeder and row
+banks 2 and 3 above it. The east column contains expansion banks 0 and 1 and
 projection bank 0 below the feeder, and projection bank 1 and expansion banks
-2 and 3 above it. The scale table sits at the bottom, next to the decoder that
-writes it and the readout that reads it. The projection banks straddle the
-feeder because their read bus feeds the broadcast registers there.
+2 and 3 above it. The scale table is placed at the bottom, next to the decoder
+that writes it and the readout that reads it. The projection banks straddle
+the feeder because their read bus feeds the broadcast registers there.
 
 Tile signals cross the SRAM columns on M6, over the SRAMs' M1 to M4
-obstructions, and drop to the tile pins through a 1.08 um access strip
-between each column and its tiles. The south band holds the stream registers
-in pin order under their pins, the packet decoder and the readout. Clock,
-reset, scan and status pins are on the west edge at the height of the south
-band.
+obstructions, and drop to the tile pins through a 1.08 um access strip between
+each column and its tiles. The south band contains the stream registers in pin
+order under their pins, the packet decoder and the readout. Clock, reset, scan
+and status pins are on the west edge at the height of the south band.
 
 Busiest cut
 ~~~~~~~~~~~
@@ -329,21 +331,20 @@ Layer registers, buffer and row status (an estimate)                            
 Total                                                                                  1,099   712 in the channel
 =====================================================================================  ======  ==================
 
-The scale write bus stays south of the cut. The vertical tracks are counted
-at 75%, since the global router keeps a quarter of each layer back, and the
+The scale write bus stays south of the cut. The vertical tracks are counted at
+75%, since the global router keeps a quarter of each layer back, and the
 channel is planned at 85% of that, because part of the count is an estimate
 and the feeder's cells use M2 and M3 for pin access at the cut. The power
-straps take 10% of M5 and 22% of M7 in the channel, and 4% of M5 and 22% of
-M7 over the SRAM columns.
-The channel then offers 37.3 tracks a micron on M3, M5 and M7, so its 712
-nets need 19.10 um. The two SRAM columns offer 684 tracks on M5 and M7 for
-the 387 trunk nets.
+straps take 10% of M5 and 22% of M7 in the channel, and 4% of M5 and 22% of M7
+over the SRAM columns. The channel then offers 37.3 tracks a micron on M3, M5
+and M7, and its 712 nets need 19.10 um. The two SRAM columns offer 684 tracks
+on M5 and M7 for the 387 trunk nets.
 
 The count assumes that each column's read data is merged on its own side of
-the feeder. The feeder takes all four banks' read data, so if the placer puts
-the bank selects at the feeder, another 232 nets cross the cut (944 in the
-channel). The top's global route of top-route-01 carried it with no overflow
-(M3 41%, M5 46%, M7 34%).
+the feeder. Because the feeder takes the read data of all four banks, another
+232 nets cross the cut (944 in the channel) if the placer puts the bank
+selects at the feeder. The top's global route of top-route-01 carried it with
+no overflow (M3 41%, M5 46%, M7 34%).
 
 Die
 ~~~
@@ -373,11 +374,11 @@ South band height                  H_die - 4h - 3g - m                         1
 The top's first synthesis gave 27,252 cells (2,918 flops, 22 clock gates)
 against the estimate of 15,000, and the netlist of top-place-04, after the
 RTL's changes for placed timing, 21,622 cells with 2,815 flops. The south
-band is rounded to the 2.16 um grid, so the own region starts placement at
-54.3% rather than 54%. The die is tall because the tile is 1:2 with its pins
-on a long edge and all eight tiles face one spine. The
-east SRAM column is 420 um tall and the west one 378 um, so both fit beside
-the 446.04 um tile stack with 2.16 um under, between and over the SRAMs.
+band is rounded to the 2.16 um grid, which is why the own region starts
+placement at 54.3% rather than 54%. The die is tall because the tile is 1:2
+with its pins on a long edge and all eight tiles face one spine. The east
+SRAM column is 420 um tall and the west one 378 um, and both fit beside the
+446.04 um tile stack with 2.16 um under, between and over the SRAMs.
 
 Clocking
 --------
@@ -389,8 +390,8 @@ band. A trunk of placed buffers carries it up the central channel and splits
 at the middle of the tile stack. Each tile has a tree of its own below its clock
 pin, and the top's registers hang in groups below taps on the trunk, on
 trees that the tree builder makes. The top's clock script
-(``flow/top/clock.tcl``) finds every position below from the floorplan, so
-none is typed in.
+(``flow/top/clock.tcl``) finds every position below from the floorplan
+instead of taking typed-in values.
 
 Reference edge
 ~~~~~~~~~~~~~~
@@ -473,15 +474,15 @@ branch is brought to the target by the timer's arrivals on the built trees.
   drives, and the builder makes its tree. The gate's own delay is that of
   the cell and its tree. Its clock pin goes on the net within 60 um of the
   trunk, the group's stages or the group's tree at which that delay brings
-  its registers nearest the target, so gated branches no longer spread the
+  its registers nearest the target, so that gated branches do not spread the
   registers.
 - SRAMs. An SRAM has no tree of its own. Its view is typical only, with
   218 ps from clock to output (240 ps with the derate that the SDC puts on
-  it) and 50 ps of hold at its inputs, all estimates. Its target is the
-  mean clock arrival of the registers that drive its inputs and take its
-  outputs, which the timer finds from the paths into and out of it. Its branch goes on the net
-  within 80 um that comes nearest that target, with BUFx12 stages ahead of
-  it where none is late enough. The northern SRAMs, which only the trunk
+  it) and 50 ps of hold at its inputs, all estimates. Its target is the mean
+  clock arrival of the registers that drive its inputs and take its outputs,
+  which the timer finds from the paths into and out of it. Its branch goes
+  on the net within 80 um that comes nearest that target, with BUFx12 stages
+  ahead of it where none is late enough. The northern SRAMs, which only the trunk
   passes, take their stages this way.
 
 A stage ahead of a group root delays that group alone and is not common to
@@ -492,18 +493,18 @@ Tile tree
 ~~~~~~~~~
 
 The tile's tree comes from its own script (``flow/tile/clock.tcl``). Every
-register is four cells from the clock pin: a root, a branch, a clock gate or
-a stand-in buffer, and a leaf. Each of the 84 clock gates is placed at the
+register is four cells from the clock pin: a root, a branch, a clock gate or a
+stand-in buffer, and a leaf. Each of the 84 clock gates is placed at the
 centroid of its registers and drives one leaf beside them. The 223 free
 registers form seven compact groups of at most 32, the median gated fanout,
 and each group's leaf is driven through a stand-in buffer where a gate would
 be, so that free and gated registers are equally deep without a delay chain.
-Ten branches (the square root of the 91 gates and stand-ins) sit at the
+Ten branches (the square root of the 91 gates and stand-ins) are placed at the
 centroids of their shares, and two roots, one for each square half of the
-tile, sit at the clock pin. Each buffer is then sized from the leaves up to
-the LVT size whose latest sink comes earliest with at most 40 ps of slew at
-SS, and the tree's cells are fixed, so that the legaliser places later cells
-around them.
+tile, are placed at the clock pin. Each buffer is then sized from the leaves
+up to the LVT size whose latest sink comes earliest with at most 40 ps of slew
+at SS, and the tree's cells are fixed, so that the legaliser places later
+cells around them.
 
 The builder's tree had six cells on a gated register's path, a tree of depth
 two under every gate although no gated net has more than 64 registers, and
@@ -540,13 +541,14 @@ branches move those registers later, which widens the spread of the top's
 registers (runs/top-eco-03.rst).
 
 The balance is made at SS. At FF the tile's tree takes a smaller share of its
-SS delay than the top's trunk and wires do, so the tiles' registers come
-about 20 ps early there (21 to 34 ps routed). With the OCV derate on each side, a tile port path whose
-clocks part at the centre carries about 29 ps of setup pessimism at SS,
-against about 48 ps with the builder's tree, whose paths parted at the first
-buffer after the clock pin. Scan shift uses the same tree in mode ``shift``,
-where only hold matters. The repair stages leave ``scan_en`` free, so the shift
-paths get their hold repaired with the functional ones.
+SS delay than the top's trunk and wires do, and the tiles' registers therefore
+come about 20 ps early there (21 to 34 ps routed). With the OCV derate on each
+side, a tile port path whose clocks part at the centre carries about 29 ps of
+setup pessimism at SS, against about 48 ps with the builder's tree, whose
+paths parted at the first buffer after the clock pin. Scan shift uses the same
+tree in mode ``shift``, where only hold matters. The repair stages leave
+``scan_en`` free, so the shift paths get their hold repaired with the
+functional ones.
 
 The tile's ports are registered (see the interface specification, section
 Tile ports), and the path that sets the frequency is the accumulator loop of
@@ -560,11 +562,11 @@ Reset
 
 ``rst_n`` is synchronous to ``clk`` and passes through three register stages:
 two in the top and one at each tile's input. There is no asynchronous reset
-anywhere, because the kit's scan flops have none. The first top stage gates
-``act_ready``, ``wgt_ready`` and ``out_valid``. The top keeps a copy of the
-tile stage beside the second stage, and the ports stay closed until that copy
-has released, so no port accepts a transfer while any stage holds logic in
-reset. The resulting port timing is given in the interface specification
+anywhere, because the scan flops of the PDK have none. The first top stage
+gates ``act_ready``, ``wgt_ready`` and ``out_valid``. The top keeps a copy of
+the tile stage beside the second stage, and the ports stay closed until that
+copy has released, so no port accepts a transfer while any stage holds logic
+in reset. The resulting port timing is given in the interface specification
 (section Reset).
 
 A reset clears every control state, the decoder's state and counters, the
