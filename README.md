@@ -84,7 +84,7 @@ table below come from the clean build unless a row names another run.
 | Top power | no target | 129.3 mW at TT on the workload, of which the tiles 61.6 mW (SRAMs estimated) | runs/clean-build-01.rst |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, recorded in runs/signoff.csv | runs/clean-build-01.rst |
 | Flat timing across the levels | met | func SS +8.6 ps, func FF +5.0 ps, shift SS +1,798.7 ps, shift FF +5.0 ps, with the budgets counted from the top's own registers | `scripts/flat_timing.sh`, runs/clean-build-01.rst |
-| Scan shift, scan ports, four-state reset | pass | pass at both levels (top: 18 chains, 23,335 flops) | `make checks`, runs/clean-build-01.rst |
+| Scan shift, scan ports, four-state reset | pass | pass at both levels (18 chains and 23,335 flops at the top) | `make checks`, runs/clean-build-01.rst |
 
 The RTL is frozen at commit cc71cbf. On the clean build each level, signed
 off by itself, met timing routed and extracted at every corner, and
