@@ -6,9 +6,9 @@ them. Each engine is one ASAP7 hard macro, ``fmb_top``, with one clock,
 ``clk``, at 889 ps (1.125 GHz). Inside it, hardened tiles (``fmb_tile``)
 stand on both sides of a spine of SRAMs (see the specification, section
 Floorplan). Its streams on the south edge connect it to the NPU scratchpad,
-which abuts that edge. Each figure below names the run that measured it, on
-the databases of the clean build (runs/clean-build-01.rst), whose stage
-scripts are those of commit f6837eb.
+which abuts that edge. Each figure below names the run that measured it.
+Release 1.0 was built from commit afe5c22 in one run of ``make signoff``
+(runs/release-1.0.rst).
 
 Views
 -----
@@ -69,7 +69,7 @@ procedures, the same options can name such a register directly.
 Outline and orientation
 -----------------------
 
-The engine measures 169.182 x 470.34 um (79,573 um2, clean-build-01) with
+The engine measures 169.182 x 470.34 um (79,573 um2, release-1.0) with
 its origin at the lower left. It is placed in R0, with the streams on the
 south edge against the scratchpad and clock, reset, scan and status on the
 west edge near the south corner. MY keeps the streams on the south edge but
@@ -194,10 +194,10 @@ The first two columns are the Liberty's clock arcs, and the third is the
 mean from the routed top's timing without derates and with an ideal edge at
 ``clk`` (views-check-02). The earliest sink is a tile's clock pin, which the
 Liberty counts without the tile's own insertion. The last column comes from
-the final report of the clean build, where sign-off drives ``clk`` with a
+the final report of the release build, where sign-off drives ``clk`` with a
 BUFx4, and there the top's registers span 468.8 to 539.2 ps at SS (70.4 ps).
 Each tile's registers lie within 9.6 ps of that mean at SS and 21 to 34 ps
-before it at FF (``make clock-report LEVEL=top``, clean-build-01).
+before it at FF (``make clock-report LEVEL=top``, release-1.0).
 
 The NPU's tree must clock the scratchpad's registers together with the
 engine's own registers. It must therefore bring ``clk`` to the engine's pin
@@ -234,7 +234,7 @@ output hold    FF      ``out_data[94]``  66.8
 =============  ======  ================  ==========
 
 The registers on the port paths lie within 20.6 ps of the mean at SS
-(limit 44.45 ps, clean-build-01).
+(limit 44.45 ps, release-1.0).
 
 The Liberty keeps only the latest clock-to-output arrival for each edge. The
 earliest arrival at an output can be up to 23.0 ps sooner at SS (17.0 ps at
@@ -267,7 +267,7 @@ The chains shift one bit a cycle in mode ``shift`` (see the specification,
 section Modes), and a full load takes 1,408 cycles. Both modes meet setup at
 SS and hold at FF at both levels in their sign-off, and a simulation of the
 routed netlists shifts a pattern through all 18 chains and 23,335 flops
-intact (``make checks``, clean-build-01).
+intact (``make checks``, release-1.0).
 
 Power
 -----
@@ -293,11 +293,11 @@ y - 4 and y + 4 um. The grid stage writes these 532 points to
 =================================  ===========================  ===============
 Figure                             Value                        Run
 =================================  ===========================  ===============
-static IR drop, top (limit 2%)     0.671% VDD, 0.694% VSS,      clean-build-01
+static IR drop, top (limit 2%)     0.671% VDD, 0.694% VSS,      release-1.0
                                    an estimate
-static IR drop, tile (limit 1%)    0.39%                        clean-build-01
-power at TT on the workload        129.3 mW, an estimate        clean-build-01
-of which the eight tiles           61.6 mW (7.71 mW each)       clean-build-01
+static IR drop, tile (limit 1%)    0.39%                        release-1.0
+power at TT on the workload        129.3 mW, an estimate        release-1.0
+of which the eight tiles           61.6 mW (7.71 mW each)       release-1.0
 =================================  ===========================  ===============
 
 The drop limits are those of the specification (section Power). The activity
@@ -321,7 +321,7 @@ Throughput
 On the sustained workload (see the specification, section Layer shapes) the
 engine ran at 97.18% of its peak expansion MACs, in 93,379 cycles, against the
 95% target of the specification (section Throughput). The figure comes from the
-testbench's ``+test=workload`` run in the bench check of clean-build-01. The
+testbench's ``+test=workload`` run in the bench check of release-1.0. The
 weight stream sets the pace, as the specification's estimate shows.
 
 What was not checked
@@ -334,16 +334,16 @@ What was not checked
   only. The shift mode is timed in each level's sign-off.
 - The SRAMs' timing at SS and FF. Their typical view stands in at every
   corner (see Views), so the slack of every path into or out of an SRAM is
-  an estimate. The top's worst setup path (+8.6 ps at SS, clean-build-01)
+  an estimate. The top's worst setup path (+8.6 ps at SS, release-1.0)
   runs inside the readout and touches no SRAM.
 - The SRAMs' layout. Their GDS cells are empty, so DRC and LVS of the engine
   cover everything but the SRAMs themselves.
 - Dynamic IR drop. Only the static drop was analysed.
 - Timing across both levels at once is a project check
-  (``scripts/flat_timing.sh``), not part of sign-off. On the clean build it
+  (``scripts/flat_timing.sh``), not part of sign-off. In the release build it
   passes in both modes with the budgets counted from the top's own
   registers, as the Liberty views count them, with setup +8.6 ps at SS and
-  hold +5.0 ps at FF (clean-build-01).
+  hold +5.0 ps at FF (release-1.0).
 - Antennas. The PDK has no antenna rules.
 - The LEF against the GDS. No tool compares them, and no flow above the
   engine has read its LEF yet.

@@ -14,99 +14,87 @@ design, and the interface (`doc/interface.rst`) lists every port.
 
 <img src="runs/fmb_top_routed.png" width="260" alt="routed top: eight tiles beside the SRAM spine">
 
-## Status
+## Release 1.0
 
-Both levels give `SIGNOFF PASS` on the clean build. The clean build is a
-fresh clone with an empty build folder, taken from commit d75ed33 through
-the stage changes of this pass to commit f6837eb, and the stage databases of
-f6837eb are the ones signed off (runs/clean-build-01.rst). The tile passed
-27 checks, and the top passed 28 checks with its figures recorded in
-runs/signoff.csv. The project's checks (`make checks`) pass, 10 of 10. They
-cover flat timing, scan shift through all chains, four-state reset, scan
-ports, floorplan, pin sides, macro orientation, routing layers and SLVT
-share.
+This is release 1.0 of the engine. Its figures come from one uninterrupted
+`make signoff THREADS=8` in a fresh clone of commit afe5c22 with an empty
+build folder, which took 5 h 33 min (runs/release-1.0.rst). Both levels give
+`SIGNOFF PASS`, the tile with 27 checks and the top with 29, and both
+levels' figures lie within the recorded ones of runs/signoff.csv. The project's own
+checks (`make checks`) pass, 10 of 10. They cover flat timing, scan shift
+through all chains, four-state reset, scan ports, floorplan, pin sides, macro
+orientation, routing layers and SLVT share. The commits after afe5c22 change
+only documents, run records and the estimate rows of `signoff/pending`.
 
-This is not yet release 1.0. The build was resumed across sessions and stage
-changes, and parts of `make signoff` were run by hand beside each other to
-fit the session. For this reason one uninterrupted `make signoff THREADS=8`
-in a fresh clone of the final commit has not been run. The figures in the
-table below come from the clean build unless a row names another run.
-
-- The top's clock is a designed trunk up the central channel. The tiles hang
-  on its splits, and the top's registers, gates and SRAMs are balanced to the
-  tiles' registers (specification, section Clocking). Routed, the trunk has
-  no root delay chain, and the tiles' registers lie within 9.6 ps of the
-  top's mean at SS (21 to 34 ps early at FF). Compared with the builder's
-  tree, the top's registers spread over 70.4 ps instead of 156.5 ps, the port
-  registers' skew is 20.6 ps instead of 41.0 ps, and the top needs 1.25% SLVT
-  cells instead of 4.65% (runs/clean-build-01.rst).
-- The tile has a tree of its own, four cells deep, with a mean insertion of
-  144 ps at SS routed against 191 ps with the builder's tree
-  (runs/tile-cts-02.rst).
-- The ECO has a second round on the routed parasitics, followed by a second
-  VT swap, because the first round times its new buffers without their input
-  wires (runs/top-eco-03.rst).
-- The `{D}` tokens were removed from the ABC script. The ECO and swap stages
-  share one opening procedure, the ECO routes only the nets that it changed,
-  and the placement stages drop the setup check of `scan_en`
-  (runs/synth-abc-01.rst, runs/clean-build-01.rst).
-- Flat timing counts the stream budgets from the top's own registers, as the
-  top's SDC and the Liberty views do (runs/flat-timing-01.rst).
-- The clean build made the hand-off views of both levels. Each Liberty was
-  checked against the routed timing of its level, and the pin order of each
-  LEF against the integration notes (runs/views-check-02.rst). The
-  integration notes are in `doc/integration.rst`.
+The figures in the table come from the release build unless a row names
+another run. The release build's netlists, SPEF and hand-off views of both
+levels are identical to those of the earlier clean build (clean-build-01),
+so the figures measured there on the routed databases still hold.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, sustained workload | at least 95% of peak MACs | 97.18% (93,379 cycles) | testbench `+test=workload`, runs/top-signoff-02.rst |
-| Testbench, bit-exact against the model | every run | 9 of 9 runs pass, on RTL and on both levels' netlists (gatesim) | same |
-| Mutants, coverage | 26 of 30 mutants caught, and 14 of 20 in control logic, with 90% of lines and branches | pass, with 100% of lines and 99.65% of branches at the top | same |
-| Tile size | 26,000 cells estimated | 26,538 at synthesis, EXP_PES 13 | runs/tile-place-03.rst |
-| Tile setup at SS / hold at FF, routed | met | +41.4 ps / +9.2 ps, both modes | runs/clean-build-01.rst |
-| Tile detailed route, DRC, LVS | no violation | 0, clean, clean | runs/clean-build-01.rst |
-| Tile SLVT share | at most 32% | 0.24% routed | runs/clean-build-01.rst |
+| Throughput, sustained workload | at least 95% of peak MACs | 97.18% (93,379 cycles) | testbench `+test=workload` in the top's sign-off, runs/release-1.0.rst |
+| Testbench, bit-exact against the model | every run | 9 of 9 runs pass, on RTL and on both levels' netlists (gatesim) | runs/top-signoff-02.rst, passing again in runs/release-1.0.rst |
+| Mutants, coverage | 26 of 30 mutants caught, and 14 of 20 in control logic, with 90% of lines and branches | pass, with 100% of lines and 99.65% of branches at the top | runs/top-signoff-02.rst, passing again in runs/release-1.0.rst |
+| Tile size | 26,000 cells estimated | 26,538 at synthesis, EXP_PES 13 | runs/release-1.0.rst |
+| Tile setup at SS / hold at FF, routed | met | +41.4 ps / +9.2 ps, both modes | runs/release-1.0.rst |
+| Tile detailed route, DRC, LVS | no violation | 0, clean, clean | runs/release-1.0.rst |
+| Tile SLVT share | at most 32% | 0.24% routed | runs/release-1.0.rst |
 | Tile utilization | 58% at start | 57.9% start, 62.5% routed | runs/tile-route-01.rst, runs/clean-build-01.rst |
 | Tile clock, own tree | shallower than the builder's | 144.4 ps mean insertion at SS routed (190.7 ps with the builder's), 37.5 ps skew, 110 buffers | runs/tile-cts-02.rst, runs/clean-build-01.rst |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, figures recorded in runs/signoff.csv, power 7.71 mW at TT, IR drop 0.39% | runs/clean-build-01.rst |
-| Top size | 15,000 cells estimated | 21,622 at synthesis | runs/top-place-04.rst |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, figures within those recorded in runs/signoff.csv, power 7.71 mW at TT, IR drop 0.39% | runs/release-1.0.rst |
+| Top size | 15,000 cells estimated | 21,603 at synthesis | runs/release-1.0.rst |
 | Top setup at SS, placed | WNS no worse than -45 ps | +21.3 ps | runs/top-place-05.rst |
-| Top setup at SS / hold at FF, routed | met | +8.6 ps / +5.0 ps, both modes | runs/clean-build-01.rst |
-| Top slew | at most 320 ps on nets, 60 ps at clock pins | all nets within (306.4 ps worst at SS), and 42.4 ps at the worst clock pin at TT | runs/clean-build-01.rst, runs/top-eco-03.rst |
-| Top port registers' skew | at most 44.45 ps | 20.6 ps at SS | runs/clean-build-01.rst |
-| Top detailed route | no violation | 0, after both ECO rounds | runs/clean-build-01.rst, runs/top-eco-03.rst |
-| Top global route | no overflow | no overflow | runs/clean-build-01.rst |
+| Top setup at SS / hold at FF, routed | met | +8.6 ps / +5.0 ps, both modes | runs/release-1.0.rst |
+| Top slew | at most 320 ps on nets, 60 ps at clock pins | all nets within (306.4 ps worst at SS), and 42.4 ps at the worst clock pin at TT | runs/release-1.0.rst |
+| Top port registers' skew | at most 44.45 ps | 20.6 ps at SS | runs/release-1.0.rst |
+| Top detailed route | no violation | 0, after both ECO rounds | runs/release-1.0.rst |
+| Top global route | no overflow | no overflow | runs/release-1.0.rst |
 | Top own region | 54% at start | 54.3% start | runs/top-place-05.rst, `make checks` |
-| Top SLVT share | at most 32% | 1.25% routed | runs/clean-build-01.rst |
-| Top clock, designed trunk | tiles' registers within about 20 ps of the top's mean, no root delay chain | tiles -9.1 to +9.6 ps at SS and -33.8 to -21.2 ps at FF, spread of the top's registers 70.4 ps at SS (156.5 ps with the builder's tree), 0 root delay buffers (13 with the builder's tree), 3,423 hold buffers, clock power 3.02 mW at SS | runs/clean-build-01.rst, runs/top-cts-01.rst |
-| Static IR drop | 3% per rail (1% tile, 2% top) | tile 0.39%, top 0.671% VDD and 0.694% VSS, with workload activity and the estimated SRAM power | runs/clean-build-01.rst |
-| Top DRC and LVS | clean | clean (258 rules), 7 of 7 | runs/clean-build-01.rst |
-| Top power | no target | 129.3 mW at TT on the workload, of which the tiles 61.6 mW (SRAMs estimated) | runs/clean-build-01.rst |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, recorded in runs/signoff.csv | runs/clean-build-01.rst |
-| Flat timing across the levels | met | func SS +8.6 ps, func FF +5.0 ps, shift SS +1,798.7 ps, shift FF +5.0 ps, with the budgets counted from the top's own registers | `scripts/flat_timing.sh`, runs/clean-build-01.rst |
-| Scan shift, scan ports, four-state reset | pass | pass at both levels (18 chains and 23,335 flops at the top) | `make checks`, runs/clean-build-01.rst |
+| Top SLVT share | at most 32% | 1.25% routed | runs/release-1.0.rst |
+| Top clock, designed trunk | tiles' registers within about 20 ps of the top's mean, no root delay chain | tiles -9.1 to +9.6 ps at SS and -33.8 to -21.2 ps at FF, spread of the top's registers 70.4 ps at SS (156.5 ps with the builder's tree), 0 root delay buffers (13 with the builder's tree), 3,423 hold buffers, clock power 3.02 mW at SS | `make clock-report` in runs/release-1.0.rst, runs/top-cts-01.rst |
+| Static IR drop | 3% per rail (1% tile, 2% top) | tile 0.39%, top 0.671% VDD and 0.694% VSS, with workload activity and the estimated SRAM power | runs/release-1.0.rst |
+| Top DRC and LVS | clean | clean (258 rules), 7 of 7 | runs/release-1.0.rst |
+| Top power | no target | 129.3 mW at TT on the workload, of which the tiles 61.6 mW (SRAMs estimated) | runs/release-1.0.rst |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, figures within those recorded in runs/signoff.csv | runs/release-1.0.rst |
+| Flat timing across the levels | met | func SS +8.6 ps, func FF +5.0 ps, shift SS +1,798.7 ps, shift FF +5.0 ps, with the budgets counted from the top's own registers | `scripts/flat_timing.sh`, runs/release-1.0.rst |
+| Scan shift, scan ports, four-state reset | pass | pass at both levels (18 chains and 23,335 flops at the top) | `make checks`, runs/release-1.0.rst |
 
-The RTL is frozen at commit cc71cbf. On the clean build each level, signed
-off by itself, met timing routed and extracted at every corner, and
-equivalence, gatesim, the bench check, coverage and mutants pass on it
-(runs/clean-build-01.rst). No report since the freeze has called for an RTL
-change.
+The RTL is frozen at commit cc71cbf, and no report since the freeze has
+called for an RTL change.
 
-Closed: the interface and specification, the reference model and cases, the
-full-size RTL of both levels, the testbench with its mutants and coverage
-(in CI), the constraints of both modes, the flow to GDS with two scripted ECO
-rounds and two VT-swap stages, the designed clock structure of both levels,
-sign-off of both levels on the clean build, flat timing, hand-off views at
-both levels with their checks, the integration notes, and the project's own
-checks in `make signoff`.
+Closed in release 1.0:
+
+- Both levels by `signoff`, with the testbench bit-exact on the RTL and on
+  both levels' netlists, coverage, mutants, equivalence, crossings, timing
+  at every corner on extracted parasitics in both modes, slew, port budgets
+  and skew, placement, routing, the power grid, static IR drop, DRC and LVS
+  (runs/release-1.0.rst).
+- The project's own checks: flat timing across both levels, scan shift
+  through every chain, the four-state reset, scan ports, floorplan and SLVT
+  share (runs/release-1.0.rst). Each was seen to fail once, on a bad input
+  or, for flat timing, on an earlier build (runs/flow-checks.rst,
+  runs/views-check-01.rst, runs/tile-scan-shift-01.rst,
+  runs/top-signoff-02.rst).
+- The top's designed clock trunk, with the tiles on its splits and the top's
+  registers, gates and SRAMs balanced to the tiles' registers (specification,
+  section Clocking), and the tile's own four-cell tree.
+- The hand-off views of both levels (GDS, LEF, Liberty and SPEF at SS, TT and
+  FF, netlists, SDCs), each Liberty checked against its level's routed timing
+  and each LEF's pin order against the integration notes on the clean build
+  (runs/views-check-02.rst). The release build rebuilt them with `make
+  views` inside `make signoff`. The integration notes are in
+  `doc/integration.rst`.
 
 Open:
 
-- Release 1.0. One uninterrupted `make signoff THREADS=8` in a fresh clone of
-  the final commit has not been run. The clean build was resumed across two
-  sessions and two flow changes, one stage database was put back from a
-  byte-identical copy after a Makefile mistake, and the last sign-off steps
-  ran by hand beside each other (runs/clean-build-01.rst, runs/top-eco-03.rst).
+- Estimates, listed in `signoff/pending`. The SRAMs are counted at 2.0, 1.2
+  and 0.8 mW each, because the SRAM views of the PDK are abstract, so the
+  top's power (129.3 mW at TT) and its static IR drop (0.671% VDD, 0.694%
+  VSS) are estimates. The SRAMs have a typical view only, which stands in at
+  SS and FF with a derate, so the slack of every path into or out of an SRAM
+  is an estimate as well (`doc/integration.rst`, section What was not
+  checked).
 - Because the first ECO round times its new buffers without their input
   wires, its hold repair behind new clock buffers falls about 30 ps short at
   FF. The second round mends what is left on routed parasitics. The cause
@@ -115,11 +103,6 @@ Open:
 - The second round gives all slow sinks of one net a single buffer at their
   centre. This cost 11.7 ps of setup on one readout path, which the second
   swap then recovered (runs/top-eco-03.rst).
-- `flow/eco2.tcl` repeats the legalising and rerouting steps of the first
-  round from `flow/eco.tcl`, and its buffer procedure follows
-  `buffer_clock_pin` in `flow/eco_procs.tcl`. They stay apart until that
-  stage is next rebuilt, because moving them into one place would rerun the
-  first round at both levels.
 - The second round starts only on hold at FF, setup at SS, slew or slow
   clock pins. A hold miss at SS or TT alone would pass it by, although its
   hold repair covers SS once it runs. The slew pass of the last swap has no
@@ -133,12 +116,13 @@ Open:
   24.0 ps with the builder's (runs/clean-build-01.rst).
 - The top's functional SDC keeps one exception, the setup of `scan_in`,
   whose structure `scripts/check_scan_ports.tcl` proves on each level.
-- `flow/top/clock.tcl` repeats the builder's call of `flow/cts.tcl` and the
-  small placement procedures of `flow/tile/clock.tcl`. Moving them into a
-  shared file would rerun both levels' trees.
-- Estimates: the SRAM power (2.0, 1.2 and 0.8 mW), the power and IR drop that
-  rest on it, and every SRAM path's slack, since the SRAM views of the PDK are
-  abstract and typical only (`doc/integration.rst`).
+- A style read of the flow, constraint and check scripts left thirty findings
+  (runs/style-read-01.rst). Among them, `flow/eco2.tcl` repeats the first
+  round's legalising and rerouting steps, `flow/top/clock.tcl` repeats the
+  tile's clock procedures, the legalising stage still times the setup of
+  `scan_en` in its report, and two clock procedures give up or fall back
+  without a message. Every flow and constraint file is a stage input, so these wait
+  until their stages are next rebuilt.
 
 ## Requirements
 
@@ -163,11 +147,12 @@ The whole sign-off is
 
     make signoff THREADS=8
 
-which takes each level to GDS and its views, runs `signoff run` on the tile and
-then on the top, each in a folder under `build/signoff/`, and then the
-project's own checks (`scripts/run_checks.sh`, summary in
-`build/checks/summary.txt`). Other targets take `LEVEL=tile` or `LEVEL=top` and
-`THREADS=8`:
+which takes each level to GDS and its views and runs `signoff run` on it, each
+in a folder under `build/signoff/` with its log beside it. The tile's sign-off
+runs while the top is built, and the top's while the clock report and the
+project's own checks run (`scripts/run_checks.sh`, summary in
+`build/checks/summary.txt`). It took 5 h 33 min on 8 threads (runs/release-1.0.rst). Other
+targets take `LEVEL=tile` or `LEVEL=top` and `THREADS=8`:
 
 | Target | Result |
 |---|---|
