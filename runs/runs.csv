@@ -34,6 +34,6 @@ top-eco-03,fmb_top,EXP_PES 13,signoff,8.8,,-21.1,0,0,3633.8,,1.09
 top-eco-03,fmb_top,EXP_PES 13,5_5_eco2,-2.9,-2.9,2.7,0,0,,83.8,
 clean-build-01,fmb_top,EXP_PES 13,6_final,8.6,0.0,2.7,0,0,,83.8,1.24
 clean-build-01,fmb_top,EXP_PES 13,signoff,8.6,0.0,5.0,0,0,3643.1,,1.25
-release-1.0,fmb_tile,EXP_PES 13,signoff,41.4,0.0,9.2,0,0,3539.8,62.5,0.24
+release-1.0,fmb_tile,EXP_PES 13,signoff,41.4,0.0,9.2,0,0,3539.8,,0.24
 release-1.0,fmb_top,EXP_PES 13,5_1_grt,-0.3,-0.3,-3.1,0,,,,
 release-1.0,fmb_top,EXP_PES 13,signoff,8.6,0.0,5.0,0,0,3643.1,,1.25

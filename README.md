@@ -20,11 +20,10 @@ This is release 1.0 of the engine. Its figures come from one uninterrupted
 `make signoff THREADS=8` in a fresh clone of commit afe5c22 with an empty
 build folder, which took 5 h 33 min (runs/release-1.0.rst). Both levels give
 `SIGNOFF PASS`, the tile with 27 checks and the top with 29, and both
-levels' figures lie within the recorded ones of runs/signoff.csv. The project's own
-checks (`make checks`) pass, 10 of 10. They cover flat timing, scan shift
-through all chains, four-state reset, scan ports, floorplan, pin sides, macro
-orientation, routing layers and SLVT share. The commits after afe5c22 change
-only documents, run records and the estimate rows of `signoff/pending`.
+levels' figures lie within the recorded ones of runs/signoff.csv. The
+project's own checks (`make checks`) pass, 10 of 10. The commits after
+afe5c22 change only documents, run records and the estimate rows of
+`signoff/pending`.
 
 The figures in the table come from the release build unless a row names
 another run. The release build's netlists, SPEF and hand-off views of both
@@ -71,8 +70,9 @@ Closed in release 1.0:
   and skew, placement, routing, the power grid, static IR drop, DRC and LVS
   (runs/release-1.0.rst).
 - The project's own checks: flat timing across both levels, scan shift
-  through every chain, the four-state reset, scan ports, floorplan and SLVT
-  share (runs/release-1.0.rst). Each was seen to fail once, on a bad input
+  through every chain, the four-state reset, scan ports, floorplan (pin
+  sides, macro orientation, routing layers) and SLVT share
+  (runs/release-1.0.rst). Each was seen to fail once, on a bad input
   or, for flat timing, on an earlier build (runs/flow-checks.rst,
   runs/views-check-01.rst, runs/tile-scan-shift-01.rst,
   runs/top-signoff-02.rst).
@@ -121,8 +121,8 @@ Open:
   round's legalising and rerouting steps, `flow/top/clock.tcl` repeats the
   tile's clock procedures, the legalising stage still times the setup of
   `scan_en` in its report, and two clock procedures give up or fall back
-  without a message. Every flow and constraint file is a stage input, so these wait
-  until their stages are next rebuilt.
+  without a message. Every flow and constraint file is a stage input, so
+  these wait until their stages are next rebuilt.
 
 ## Requirements
 
@@ -151,8 +151,9 @@ which takes each level to GDS and its views and runs `signoff run` on it, each
 in a folder under `build/signoff/` with its log beside it. The tile's sign-off
 runs while the top is built, and the top's while the clock report and the
 project's own checks run (`scripts/run_checks.sh`, summary in
-`build/checks/summary.txt`). It took 5 h 33 min on 8 threads (runs/release-1.0.rst). Other
-targets take `LEVEL=tile` or `LEVEL=top` and `THREADS=8`:
+`build/checks/summary.txt`). It took 5 h 33 min on 8 threads
+(runs/release-1.0.rst). Other targets take `LEVEL=tile` or `LEVEL=top` and
+`THREADS=8`:
 
 | Target | Result |
 |---|---|
