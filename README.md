@@ -25,6 +25,15 @@ project's own checks (`make checks`) pass, 10 of 10. The commits after
 afe5c22 change only documents, run records and the estimate rows of
 `signoff/pending`.
 
+Release 1.0 does not repeat on every machine of its kind. A clean `make
+signoff THREADS=8` of commit 1588692 on a second machine (AMD EPYC, family 25
+model 1, without AVX-512; the release was built on an Intel Xeon, family 6
+model 85) gave the tile's sign-off exactly, but stopped at the gate of the
+top's global-route stage with setup +5.7 ps at SS and hold -17.0 ps at FF,
+where the release build read -0.3 ps and -3.1 ps. Both builds printed the
+same repair lines up to that gate (runs/release-1.0-repeat-01.rst). This is
+open until a release build closes it.
+
 The figures in the table come from the release build unless a row names
 another run. The release build's netlists, SPEF and hand-off views of both
 levels are identical to those of the earlier clean build (clean-build-01),
@@ -88,6 +97,9 @@ Closed in release 1.0:
 
 Open:
 
+- A clean build of release 1.0 on a second machine stopped at the top's
+  global-route gate (hold -17.0 ps at FF), after the same repair lines as
+  the release build (runs/release-1.0-repeat-01.rst).
 - Estimates, listed in `signoff/pending`. The SRAMs are counted at 2.0, 1.2
   and 0.8 mW each, because the SRAM views of the PDK are abstract, so the
   top's power (129.3 mW at TT) and its static IR drop (0.671% VDD, 0.694%
