@@ -105,7 +105,7 @@ COMMON := flow/common.tcl $(FUNC_SDC) $(wildcard constraints/$(DESIGN)_reference
 	$(MACRO_LEFS) $(MACRO_LIBS)
 SETTINGS := $(DESIGN) $(VT_PLACE) $(DONT_USE) $(CLOCK_PERIOD_PS)
 
-.PHONY: clock-report synth floorplan pins macros pdn scan gpl resize place cts grt route eco swap final gds scan-sim views abstract model signoff checks clean ci FORCE
+.PHONY: clock-report synth floorplan pins macros pdn scan gpl resize place cts grt route eco swap eco2 hold swap2 final gds scan-sim views abstract model signoff checks clean ci FORCE
 FORCE:
 
 # Kit Liberty
@@ -201,12 +201,12 @@ $(BUILD)/4_1_cts.odb: $(HASH)/cts.sha $(PLACE_LIBS) $(FAST_LIBS)
 	$(call openroad_stage,cts)
 
 # Global and detailed routing
-$(HASH)/grt.sha: FORCE $(BUILD)/4_1_cts.odb flow/grt.tcl $(LATE)
+$(HASH)/grt.sha: FORCE $(BUILD)/4_1_cts.odb flow/grt.tcl flow/eco_procs.tcl $(LATE)
 	$(call hash_recipe,,$(SETTINGS))
 $(BUILD)/5_1_grt.odb: $(HASH)/grt.sha
 	$(call openroad_stage,grt)
 
-$(HASH)/drt.sha: FORCE $(BUILD)/5_1_grt.odb flow/drt.tcl $(LATE)
+$(HASH)/drt.sha: FORCE $(BUILD)/5_1_grt.odb flow/drt.tcl flow/eco_procs.tcl $(LATE)
 	$(call hash_recipe,,$(SETTINGS))
 $(BUILD)/5_2_route.odb: $(HASH)/drt.sha
 	$(call openroad_stage,drt)
@@ -253,23 +253,32 @@ $(BUILD)/5_5_eco2.odb: $(HASH)/eco2.sha
 	$(call openroad_stage,eco2)
 	@touch $@
 
+# Hold round on the second round's extracted parasitics, since no later stage adds a cell
+$(HASH)/hold.sha: FORCE $(BUILD)/5_5_eco2.odb flow/hold.tcl flow/eco_procs.tcl flow/extract.tcl $(LATE)
+	$(call hash_recipe,,$(SETTINGS))
+$(BUILD)/5_6_hold.odb: export EXTRACT := 5_5_eco2
+$(BUILD)/5_6_hold.odb: $(HASH)/hold.sha
+	$(call openroad_stage,extract)
+	$(call openroad_stage,hold)
+	@touch $@
+
 # The same swap once more, since the second round's new wires can cost a few ps of setup,
 # and a cell that still drives a slow output takes its SLVT twin. The slew level is private,
 # because a target's variables otherwise reach its prerequisites, and the first swap must not see it.
-$(HASH)/swap2.sha: FORCE $(BUILD)/5_5_eco2.odb flow/swap.tcl flow/eco_procs.tcl flow/extract.tcl $(LATE)
+$(HASH)/swap2.sha: FORCE $(BUILD)/5_6_hold.odb flow/swap.tcl flow/eco_procs.tcl flow/extract.tcl $(LATE)
 	$(call hash_recipe,,$(SETTINGS) $(SWAP_MARGIN_PS) $(SWAP_HOLD_PS) 310)
-$(BUILD)/5_6_swap2.odb: export EXTRACT := 5_5_eco2
-$(BUILD)/5_6_swap2.odb: export SWAP_SOURCE := 5_5_eco2
-$(BUILD)/5_6_swap2.odb: export SWAP_TARGET := 5_6_swap2
-$(BUILD)/5_6_swap2.odb: export SWAP_MARGIN_PS := $(SWAP_MARGIN_PS)
-$(BUILD)/5_6_swap2.odb: export SWAP_HOLD_PS := $(SWAP_HOLD_PS)
-$(BUILD)/5_6_swap2.odb: private export SWAP_SLEW_PS := 310
-$(BUILD)/5_6_swap2.odb: $(HASH)/swap2.sha
+$(BUILD)/5_7_swap2.odb: export EXTRACT := 5_6_hold
+$(BUILD)/5_7_swap2.odb: export SWAP_SOURCE := 5_6_hold
+$(BUILD)/5_7_swap2.odb: export SWAP_TARGET := 5_7_swap2
+$(BUILD)/5_7_swap2.odb: export SWAP_MARGIN_PS := $(SWAP_MARGIN_PS)
+$(BUILD)/5_7_swap2.odb: export SWAP_HOLD_PS := $(SWAP_HOLD_PS)
+$(BUILD)/5_7_swap2.odb: private export SWAP_SLEW_PS := 310
+$(BUILD)/5_7_swap2.odb: $(HASH)/swap2.sha
 	$(call openroad_stage,extract)
 	$(call openroad_stage,swap2,swap)
 
 # Fill, final database, DEF and netlist, then its parasitics
-$(HASH)/final.sha: FORCE $(BUILD)/5_6_swap2.odb flow/final.tcl $(COMMON)
+$(HASH)/final.sha: FORCE $(BUILD)/5_7_swap2.odb flow/final.tcl $(COMMON)
 	$(call hash_recipe,,$(SETTINGS))
 $(BUILD)/6_final.odb: $(HASH)/final.sha
 	$(call openroad_stage,final)
@@ -338,7 +347,8 @@ route: $(BUILD)/5_2_route.odb
 eco: $(BUILD)/5_3_eco.odb
 swap: $(BUILD)/5_4_swap.odb
 eco2: $(BUILD)/5_5_eco2.odb
-swap2: $(BUILD)/5_6_swap2.odb
+hold: $(BUILD)/5_6_hold.odb
+swap2: $(BUILD)/5_7_swap2.odb
 final: $(BUILD)/6_report.txt
 gds: $(BUILD)/6_final.gds
 scan-sim: $(BUILD)/6_scan_shift.txt

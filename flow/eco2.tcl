@@ -107,18 +107,8 @@ if {$setup >= 0 && $hold >= 0 && ![llength $slow_pins] && ![llength $clock_pins]
 }
 
 # Routed cells and nets, as the first round records them
-set routed {}
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        dict set routed [$inst getName] [[$inst getMaster] getName]
-    }
-}
-set pins {}
-foreach net [[ord::get_db_block] getNets] {
-    if {![$net isSpecial]} {
-        dict set pins [$net getName] [net_pins $net]
-    }
-}
+set routed [placed_masters]
+set pins [signal_net_pins]
 derate_routing_layers
 global_route -start_incremental
 
@@ -143,57 +133,12 @@ set max_utilization [repair_utilization]
 repair_timing -setup -setup_margin 5 -max_utilization $max_utilization
 repair_timing -hold -hold_margin 5 -max_utilization $max_utilization
 
-# Legalising the new and resized cells only
-set locked {}
-set changed {}
-foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {[dict exists $routed $name] && [[$inst getMaster] getName] eq [dict get $routed $name]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    } elseif {[$inst getPlacementStatus] ni {LOCKED FIRM FIXED COVER}} {
-        lappend changed $inst
-    }
-}
-puts "legalising [llength $changed] new or resized cells around [llength $locked] locked ones"
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+set changed [legalise_changed $routed]
 puts "repaired, before routing: setup WNS at SS [corner_slack SS max] ps, hold WNS at FF [corner_slack FF min] ps, [llength [slow_signal_pins 300]] pins over 300 ps"
 connect_supplies
 
 # Routing again only what changed
-set cut {}
-foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set cut [$net getName] 1
-        }
-    }
-}
-foreach net [[ord::get_db_block] getNets] {
-    set name [$net getName]
-    if {![$net isSpecial] && (![dict exists $pins $name] || [dict get $pins $name] ne [net_pins $net])} {
-        dict set cut $name 1
-    }
-}
-foreach name [dict keys $cut] {
-    set net [[ord::get_db_block] findNet $name]
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-puts "wires cut on [dict size $cut] nets, of [llength $changed] new or resized cells and of nets whose pins changed"
+cut_changed_wires $changed $pins
 global_route -end_incremental
-detailed_route -output_drc $::build_dir/5_5_eco2_drc.rpt -drc_report_iter_step 10 -verbose 1
-if {[check_antennas -report_file $::build_dir/5_5_eco2_antennas.rpt] > 0} {
-    repair_antennas -jumper_only -iterations 5
-    detailed_route -output_drc $::build_dir/5_5_eco2_drc.rpt -verbose 1
-}
-if {![design_is_routed]} {
-    error "some nets are not routed after the second ECO round"
-}
+route_detailed 5_5_eco2
 save 5_5_eco2.odb

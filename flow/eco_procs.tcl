@@ -1,4 +1,4 @@
-# Procedures of the ECO and swap stages, kept apart so that the stages before them keep their inputs
+# Procedures of the repair, ECO and swap stages
 
 # A routed stage's database with its extracted parasitics at SS and FF, under the functional SDC
 proc load_routed {name} {
@@ -92,4 +92,95 @@ proc net_pins {net} {
         lappend pins [$bterm getName]
     }
     return [lsort $pins]
+}
+
+# Placed cells by name, with their masters
+proc placed_masters {} {
+    set placed {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            dict set placed [$inst getName] [[$inst getMaster] getName]
+        }
+    }
+    return $placed
+}
+
+# Signal nets by name, with their pins
+proc signal_net_pins {} {
+    set pins {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {![$net isSpecial]} {
+            dict set pins [$net getName] [net_pins $net]
+        }
+    }
+    return $pins
+}
+
+# Legalising the new and resized cells only
+# Every other cell is locked, so that it keeps its place and orientation and its nets keep their
+# routes. A plain detailed_placement turns every mirrored cell back to its row's orientation, and
+# at the top that rerouted the nets of 13,553 cells after the repair (runs/release-1.0-repeat-01.rst).
+proc legalise_changed {placed} {
+    set locked {}
+    set changed {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[dict exists $placed $name] && [[$inst getMaster] getName] eq [dict get $placed $name]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        } elseif {[$inst getPlacementStatus] ni {LOCKED FIRM FIXED COVER}} {
+            lappend changed $inst
+        }
+    }
+    puts "legalising [llength $changed] new or resized cells around [llength $locked] locked ones"
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    return $changed
+}
+
+# Only the nets of new, resized or moved cells, and nets whose pins changed, lose their wires.
+# A full reroute moved every wire of the top and cost 32 ps of hold at the SRAMs' write data
+# (runs/top-eco-01.rst).
+proc cut_changed_wires {changed pins} {
+    set block [ord::get_db_block]
+    set cut {}
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set cut [$net getName] 1
+            }
+        }
+    }
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {![$net isSpecial] && (![dict exists $pins $name] || [dict get $pins $name] ne [net_pins $net])} {
+            dict set cut $name 1
+        }
+    }
+    foreach name [dict keys $cut] {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "wires cut on [dict size $cut] nets, of [llength $changed] new or resized cells and of nets whose pins changed"
+}
+
+# Detailed routing, with jumpers on any antenna finding and a check that every net is routed
+# ASAP7's technology LEF carries no antenna rules, so the check is expected to find nothing, and
+# the PDK has no diode cell.
+proc route_detailed {name} {
+    set drc $::build_dir/${name}_drc.rpt
+    detailed_route -output_drc $drc -drc_report_iter_step 10 -verbose 1
+    if {[check_antennas -report_file $::build_dir/${name}_antennas.rpt] > 0} {
+        repair_antennas -jumper_only -iterations 5
+        detailed_route -output_drc $drc -verbose 1
+    }
+    if {![design_is_routed]} {
+        error "$name: some nets are not routed"
+    }
 }

@@ -1,6 +1,6 @@
 # Fill and the final database, DEF and netlist
 source flow/common.tcl
-load_design $::build_dir/5_6_swap2.odb
+load_design $::build_dir/5_7_swap2.odb
 
 # Plain fillers only: the kit's decaps carry M1 that can break spacing to routed wires.
 # Each Vt flavour has its own, which the placer matches to the implant beside a gap.

@@ -1,6 +1,7 @@
 # Global routing, repair on its parasitics, antennas
 source flow/common.tcl
 source flow/corners.tcl
+source flow/eco_procs.tcl
 load_design_corners $::build_dir/4_1_cts.odb {SS FF}
 set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)
@@ -20,26 +21,39 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
-# Repair on the routed estimate, then legalised and rerouted incrementally
-# The resizer reroutes the nets that it changes by itself, so the incremental session opens
-# only after it. Opened around it, the router's edge usage underflowed (GRT-0228).
-set max_utilization [repair_utilization]
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization $max_utilization
+# Repair on the routed estimate, in passes
+# Each pass legalises only its new and resized cells and routes their nets again, and the next
+# pass repairs what that moved, so the last pass is judged on the database that the gate reads.
+# The resizer reroutes the nets that it changes by itself, so the incremental session opens only
+# after it. Opened around it, the router's edge usage underflowed (GRT-0228).
 # On global-route parasitics every hold buffer reroutes its nets, and at the top 341 endpoints
-# within a 10 ps margin had not been repaired after 20 minutes. The top repairs only what fails
-# here and keeps its margin from the tree stage.
+# within a 10 ps margin had not been repaired after 20 minutes. The top repairs only what fails.
 set hold_margin [expr {$::level eq "top" ? 0 : 10}]
-repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
-global_route -start_incremental
-detailed_placement
-check_placement -verbose
-connect_supplies
-global_route -end_incremental -congestion_report_file $::build_dir/5_1_grt_congestion_repair.rpt
-estimate_parasitics -global_routing
+set max_utilization [repair_utilization]
+set placed [placed_masters]
+repair_design -slew_margin 10 -cap_margin 10
+for {set pass 1} {$pass <= 3} {incr pass} {
+    repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization $max_utilization
+    repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+    puts "repair pass $pass, before legalising: setup WNS at SS [corner_slack SS max] ps, hold WNS at FF [corner_slack FF min] ps"
+
+    global_route -start_incremental
+    legalise_changed $placed
+    connect_supplies
+    global_route -end_incremental -congestion_report_file $::build_dir/5_1_grt_congestion_repair.rpt
+    estimate_parasitics -global_routing
+
+    set setup [corner_slack SS max]
+    set hold [corner_slack FF min]
+    puts "repair pass $pass, rerouted: setup WNS at SS $setup ps, hold WNS at FF $hold ps"
+    if {$setup >= 0 && $hold >= 0} {
+        break
+    }
+    set placed [placed_masters]
+}
 
 # ASAP7's technology LEF carries no antenna rules, so the check is expected to find nothing.
-# Any finding is repaired by jumpers, since the kit has no diode cell.
+# Any finding is repaired by jumpers, since the PDK has no diode cell.
 if {[check_antennas -report_file $::build_dir/5_1_grt_antennas.rpt] > 0} {
     repair_antennas -jumper_only -iterations 5
     check_antennas -report_file $::build_dir/5_1_grt_antennas.rpt

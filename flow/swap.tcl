@@ -6,9 +6,6 @@ source flow/corners.tcl
 source flow/eco_procs.tcl
 load_routed $::env(SWAP_SOURCE)
 
-set margin $::env(SWAP_MARGIN_PS)
-set guard $::env(SWAP_HOLD_PS)
-
 # One pass: the cells of every path under the margin, gathered before any swap, since the
 # paths that the search returns do not outlive a change to the netlist
 proc swap_pass {margin guard} {
@@ -49,6 +46,8 @@ proc swap_pass {margin guard} {
 }
 
 puts "extracted $::env(SWAP_SOURCE): setup WNS at SS [corner_slack SS max] ps, hold WNS at FF [corner_slack FF min] ps"
+set margin $::env(SWAP_MARGIN_PS)
+set guard $::env(SWAP_HOLD_PS)
 set total 0
 for {set pass 1} {$pass <= 5} {incr pass} {
     lassign [swap_pass $margin $guard] ends swapped held
@@ -62,7 +61,8 @@ puts "swap: $total cells to SLVT"
 
 # A logic cell whose output slew at SS is over the given level takes its SLVT twin, which drives
 # harder on the same wires. Only the last swap is given the level, because the first one's
-# output feeds the second ECO round, which mends slew with buffers.
+# output feeds the second ECO round, which mends slew with buffers. The hold guard applies here
+# too, since no later stage repairs hold.
 if {[info exists ::env(SWAP_SLEW_PS)]} {
     set db [ord::get_db]
     foreach pin [get_pins -hierarchical * -filter direction==output] {
@@ -73,14 +73,20 @@ if {[info exists ::env(SWAP_SLEW_PS)]} {
         set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
         set name [[$inst getMaster] getName]
         set fast [$db findMaster [string range $name 0 end-1]SL]
-        if {![string match *_ASAP7_75t_L $name] || $fast eq "NULL"} {
-            puts "slew [format %.1f $slew] ps at [get_full_name $pin]: $name has no SLVT twin"
-            continue
+        set where "slew [format %.1f $slew] ps at [get_full_name $pin]"
+        if {[string match *_ASAP7_75t_SL $name]} {
+            puts "$where: $name is already SLVT"
+        } elseif {![string match *_ASAP7_75t_L $name] || $fast eq "NULL"} {
+            puts "$where: $name has no SLVT twin"
+        } elseif {[get_property $pin slack_min] < $guard} {
+            puts "$where: $name kept, hold slack [format %.1f [get_property $pin slack_min]] ps is under $guard ps"
+        } else {
+            $inst swapMaster $fast
+            puts "$where: $name becomes [$fast getName]"
         }
-        $inst swapMaster $fast
-        puts "slew [format %.1f $slew] ps at [get_full_name $pin]: $name becomes [$fast getName]"
     }
 }
+puts "after the swap: setup WNS at SS [corner_slack SS max] ps, hold WNS at FF [corner_slack FF min] ps"
 report_checks -path_delay max -corner SS -digits 1 -fields {cap slew}
 report_checks -path_delay min -corner FF -digits 1 -fields {cap slew}
 save $::env(SWAP_TARGET).odb
