@@ -44,7 +44,6 @@ repair_timing -hold -hold_margin 10 -max_utilization $max_utilization
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization $max_utilization
 
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 connect_supplies
 

@@ -10,6 +10,13 @@ relax_scan_enable
 set_dont_use $::env(DONT_USE)
 set_layers
 
+# Cell mirroring for wire length
+# It runs here, first in a fresh session, because the same call at the end of the tree stage
+# mirrored a different one or two hold buffers in each of three builds. From a freshly read
+# database it gave the same cells in five runs, at one and at eight threads.
+optimize_mirroring
+check_placement -verbose
+
 # Layer derating
 derate_routing_layers
 

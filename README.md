@@ -172,13 +172,17 @@ project's own checks run (`scripts/run_checks.sh`, summary in
 | `make model` | regenerates `tests/cases/` from the reference model |
 | `make synth` | `build/LEVEL/1_synth.v` and its cell count |
 | `make place` | floorplan, pins, macros, power grid, scan swap, placement and the placed timing reports |
-| `make final` | clock tree, routing, ECO, VT swap, second ECO round, second VT swap, fill and the final reports |
+| `make final` | clock tree, routing, ECO, VT swap, second ECO round, hold round, second VT swap, fill and the final reports |
 | `make gds`, `make views` | GDS, and the hand-off views: GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, SDCs |
 | `make scan-sim` | shifts a pattern through every chain of the routed netlist |
 | `make abstract` | the level's LEF and Liberty (SS, TT, FF), which the top reads for the tile |
 | `make checks` | the project's own checks on both routed levels |
 | `make clock-report LEVEL=top` | the top's clock arrivals at SS and FF: tiles, registers, SRAMs, the worst tile port paths, hold and clock buffers, clock power |
 
+The global-route stage repairs on the routed estimate in up to three passes.
+Each pass legalises only the cells that it added or resized, with every
+other cell locked in its place and orientation, routes their nets again and
+reads the gate's figures, and the next pass repairs what that moved.
 `make eco ECO_HOLD_PS=... ECO_SETUP_PS=...` sets the floors below which the ECO
 stage repairs and routes the changed nets again (tile 10 ps of hold, top 0 ps,
 setup 0 ps). `make swap SWAP_MARGIN_PS=8 SWAP_HOLD_PS=15` turns LVT logic cells
@@ -186,9 +190,11 @@ on the paths under the margin at SS into SLVT cells of the same footprint,
 keeping cells with less hold slack than the guard at FF. No wire is changed.
 `make eco2` then mends hold, slew and slow clock pins that are left, on the
 routed parasitics, and routes the changed nets again. A level with nothing to
-mend keeps its database as it is. `make swap2` repeats the swap on that
-result and also gives a logic cell whose output slew at SS is over 310 ps
-its SLVT twin.
+mend keeps its database as it is. `make hold` repairs hold once more on the
+second round's routed parasitics, where it misses, and routes the changed
+nets again. `make swap2` repeats the swap on that result and also gives a
+logic cell whose output slew at SS is over 310 ps its SLVT twin, unless its
+hold slack is under the guard.
 
 `build/` is a link to a folder outside the checkout. Every stage saves a
 database and reruns only when the content of its inputs changes.
