@@ -427,6 +427,7 @@ ci:
 	$(SIGNOFF) run signoff/fmb_top.toml --early build/top/1_synth.v
 
 # Sign-off of both levels from the sources
+# A release build gives SIGNOFF_ARGS=--record, so that its figures become the recorded ones.
 # Each level goes to GDS and its views, the sign-off command judges it in a folder of its own,
 # and the project's own checks follow. The tile's sign-off runs beside the top's flow, and the
 # top's beside the clock report and the own checks; each writes its log in build/signoff and
@@ -434,10 +435,10 @@ ci:
 signoff:
 	@status=0; mkdir -p build/signoff; \
 	$(LEVEL_MAKE) LEVEL=tile THREADS=$(THREADS) final views || exit 1; \
-	$(SIGNOFF) run signoff/fmb_tile.toml --out build/signoff/fmb_tile -j $(THREADS) \
+	$(SIGNOFF) run signoff/fmb_tile.toml --out build/signoff/fmb_tile -j $(THREADS) $(SIGNOFF_ARGS) \
 		> build/signoff/fmb_tile.log 2>&1 & tile=$$!; \
 	$(LEVEL_MAKE) LEVEL=top THREADS=$(THREADS) final views || { wait $$tile; exit 1; }; \
-	$(SIGNOFF) run signoff/fmb_top.toml --out build/signoff/fmb_top -j $(THREADS) \
+	$(SIGNOFF) run signoff/fmb_top.toml --out build/signoff/fmb_top -j $(THREADS) $(SIGNOFF_ARGS) \
 		> build/signoff/fmb_top.log 2>&1 & top=$$!; \
 	$(LEVEL_MAKE) LEVEL=top clock-report || status=1; \
 	THREADS=$(THREADS) scripts/run_checks.sh || status=1; \
