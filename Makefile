@@ -7,7 +7,7 @@ OPENROAD ?= openroad
 YOSYS ?= yosys
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
-KIT := build/kit
+LIBERTY_DIR := build/liberty
 BUILD := build/$(LEVEL)
 HASH := $(BUILD)/hash
 LOGS := $(BUILD)/logs
@@ -37,17 +37,17 @@ $(error LEVEL must be tile or top)
 endif
 RTL_INCLUDE ?= rtl
 
-# Kit views
-# Liberty is unpacked under build/kit at run time. LVT is the base flavour, SLVT is given only
+# PDK views
+# Liberty is unpacked under build/liberty at run time. LVT is the base flavour, SLVT is given only
 # to timing repair, and RVT is not used: its cells have LVT's footprints, so it saves no area.
 CLOCK_PERIOD_PS := 889
 VT_SYNTH := L
 VT_PLACE := L SL
 cell_libs = $(foreach vt,$(2),\
-	$(KIT)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib \
-	$(KIT)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib \
-	$(KIT)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib \
-	$(KIT)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib \
+	$(LIBERTY_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib \
+	$(LIBERTY_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib \
+	$(LIBERTY_DIR)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib \
+	$(LIBERTY_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib \
 	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib)
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS := $(foreach vt,$(VT_PLACE),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
@@ -56,7 +56,7 @@ PLACE_LIBS := $(call cell_libs,SS,$(VT_PLACE))
 FAST_LIBS := $(call cell_libs,FF,$(VT_PLACE))
 TYPICAL_LIBS := $(call cell_libs,TT,$(VT_PLACE))
 
-# DFFHQx4 has no scan twin, and the kit's weakest cells are kept out to ease routing.
+# DFFHQx4 has no scan twin, and the PDK's weakest cells are kept out to ease routing.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDF* ICG* DHL* DLL* DFFASRHQN*
 
 ABSTRACT := build/tile/abstract
@@ -108,8 +108,8 @@ SETTINGS := $(DESIGN) $(VT_PLACE) $(DONT_USE) $(CLOCK_PERIOD_PS)
 .PHONY: clock-report synth floorplan pins macros pdn scan gpl resize place cts grt route eco swap eco2 hold swap2 final gds scan-sim views abstract model signoff checks clean ci FORCE
 FORCE:
 
-# Kit Liberty
-$(KIT)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib.gz
+# PDK Liberty
+$(LIBERTY_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib.gz
 	@mkdir -p $(@D)
 	gunzip -c $< > $@.tmp && mv $@.tmp $@
 
@@ -289,7 +289,7 @@ $(BUILD)/6_final.spef: $(BUILD)/6_final.odb flow/extract.tcl
 	$(call openroad_stage,extract)
 
 # GDS by KLayout from the DEF, with the cells' layouts and the platform's layer map
-# At the top the tile's own GDS goes in, and the SRAMs, which the kit ships as LEF alone, stay empty.
+# At the top the tile's own GDS goes in, and the SRAMs, which the PDK ships as LEF alone, stay empty.
 GDS_LEFS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 GDS_CELLS := $(foreach vt,$(VT_PLACE),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 GDS_BLOCKS := $(if $(filter top,$(LEVEL)),build/tile/6_final.gds)

@@ -1,7 +1,4 @@
-# Second ECO round on the swapped level, with the extracted parasitics of every routed net
-# The first round judges the nets that it changes without parasitics, so the clock buffers that
-# it adds at far clock pins come out later once routed, and hold at their registers is missed.
-# This round sees those wires. A level with nothing to mend keeps its database unchanged.
+# Second ECO round on the extracted swapped level
 source flow/common.tcl
 source flow/corners.tcl
 source flow/eco_procs.tcl
@@ -95,6 +92,9 @@ proc join_clock_buffer {pin_name} {
     return 1
 }
 
+# Misses after the first round
+# The first round times its new clock buffers without their input wires, so they come out later
+# once routed and hold behind them can miss. This round sees those wires.
 set setup [corner_slack SS max]
 set hold [corner_slack FF min]
 set slow_pins [slow_signal_pins 300]
@@ -112,7 +112,8 @@ set pins [signal_net_pins]
 derate_routing_layers
 global_route -start_incremental
 
-# Slow buffers grow first; a sink still slow then gets a buffer halfway along its wire.
+# Slew repair
+# Slow buffers grow first, and a sink that is still slow gets a buffer halfway along its wire.
 upsize_slow_buffers 300
 set sinks {}
 foreach pin [slow_signal_pins 300] {
@@ -129,6 +130,7 @@ foreach pin $clock_pins {
         buffer_clock_pin [lindex $pin 0] BUFx12_ASAP7_75t_L
     }
 }
+# Setup and hold
 set max_utilization [repair_utilization]
 repair_timing -setup -setup_margin 5 -max_utilization $max_utilization
 repair_timing -hold -hold_margin 5 -max_utilization $max_utilization

@@ -119,7 +119,7 @@ proc signal_net_pins {} {
 # Legalising the new and resized cells only
 # Every other cell is locked, so that it keeps its place and orientation and its nets keep their
 # routes. A plain detailed_placement turns every mirrored cell back to its row's orientation, and
-# at the top that rerouted the nets of 13,553 cells after the repair (runs/release-1.0-repeat-01.rst).
+# at the top that rerouted the nets of 13,553 cells after the repair (run record grt-repeat-01).
 proc legalise_changed {placed} {
     set locked {}
     set changed {}
@@ -143,7 +143,7 @@ proc legalise_changed {placed} {
 
 # Only the nets of new, resized or moved cells, and nets whose pins changed, lose their wires.
 # A full reroute moved every wire of the top and cost 32 ps of hold at the SRAMs' write data
-# (runs/top-eco-01.rst).
+# (run record top-eco-01).
 proc cut_changed_wires {changed pins} {
     set block [ord::get_db_block]
     set cut {}

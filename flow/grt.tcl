@@ -1,4 +1,4 @@
-# Global routing, repair on its parasitics, antennas
+# Global route and repair
 source flow/common.tcl
 source flow/corners.tcl
 source flow/eco_procs.tcl
@@ -10,16 +10,16 @@ relax_scan_enable
 set_dont_use $::env(DONT_USE)
 set_layers
 
-# Cell mirroring for wire length
-# It runs here, first in a fresh session, because the same call at the end of the tree stage
-# mirrored a different one or two hold buffers in each of three builds. From a freshly read
-# database it gave the same cells in five runs, at one and at eight threads.
+# Cell mirroring
+# Mirroring runs first in a freshly read session, where it repeats. At the end of the tree stage
+# it mirrored a different hold buffer or two in each build.
 optimize_mirroring
 check_placement -verbose
 
 # Layer derating
 derate_routing_layers
 
+# Global route
 # Without -allow_congestion the router stops on any overflow that it can't resolve.
 pin_access
 global_route -congestion_iterations 50 -verbose \
@@ -28,13 +28,11 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
-# Repair on the routed estimate, in passes
-# Each pass legalises only its new and resized cells and routes their nets again, and the next
-# pass repairs what that moved, so the last pass is judged on the database that the gate reads.
-# The resizer reroutes the nets that it changes by itself, so the incremental session opens only
-# after it. Opened around it, the router's edge usage underflowed (GRT-0228).
-# On global-route parasitics every hold buffer reroutes its nets, and at the top 341 endpoints
-# within a 10 ps margin had not been repaired after 20 minutes. The top repairs only what fails.
+# Repair in passes
+# Each pass legalises its new and resized cells and reroutes their nets, so the last pass is judged
+# on the route that the gate reads. The incremental session opens after the resizer, because opened
+# around it the router's edge usage underflowed (GRT-0228). The top repairs hold with no margin,
+# since every hold buffer reroutes its nets and a 10 ps margin had not finished after 20 minutes.
 set hold_margin [expr {$::level eq "top" ? 0 : 10}]
 set max_utilization [repair_utilization]
 set placed [placed_masters]
@@ -59,17 +57,16 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     set placed [placed_masters]
 }
 
-# ASAP7's technology LEF carries no antenna rules, so the check is expected to find nothing.
-# Any finding is repaired by jumpers, since the PDK has no diode cell.
+# Antennas
+# ASAP7's technology LEF has no antenna rules, so nothing is expected here. The PDK has no diode.
 if {[check_antennas -report_file $::build_dir/5_1_grt_antennas.rpt] > 0} {
     repair_antennas -jumper_only -iterations 5
     check_antennas -report_file $::build_dir/5_1_grt_antennas.rpt
 }
 
-# Detailed routing starts only from timing that is nearly met: setup within 3% of the
-# period at SS and hold within 15 ps at FF. The tile's setup read 28 ps better once routed
-# and extracted than here, and the ECO stage repairs hold on the extracted parasitics.
-# A database that misses is kept for a look, under another name.
+# Gate for detailed routing
+# Setup within 3% of the period at SS and hold within 15 ps at FF count as nearly met, because the
+# ECO stage repairs on the extracted parasitics. A database that misses is saved under another name.
 report_tns -max
 report_clock_skew
 report_checks -path_delay max -corner SS -group_path_count 5 -digits 1

@@ -1,6 +1,4 @@
-# Hold round on the second round's routed and extracted database
-# Nothing after the second round adds a cell, so a hold miss that its routing brought would reach
-# sign-off. This round repairs hold on that routing and leaves setup and slew to the last swap.
+# Hold round on the extracted second round
 source flow/common.tcl
 source flow/corners.tcl
 source flow/eco_procs.tcl
@@ -8,6 +6,9 @@ load_routed 5_5_eco2
 set_dont_use $::env(DONT_USE)
 set_layers
 
+# Hold after the second round's routing
+# No later stage adds a cell, so a hold miss from that routing would reach sign-off. Setup and
+# slew are left to the last swap.
 set hold [corner_slack FF min]
 puts "extracted after the second round: setup WNS at SS [corner_slack SS max] ps, hold WNS at FF $hold ps"
 if {$hold >= 0} {
@@ -16,6 +17,7 @@ if {$hold >= 0} {
     exit
 }
 
+# Repair
 set routed [placed_masters]
 set pins [signal_net_pins]
 derate_routing_layers

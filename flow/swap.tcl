@@ -1,13 +1,13 @@
-# Threshold-voltage swap on the paths that still miss setup after an ECO round
-# Only cells of the same footprint and pins are swapped, so no wire changes. A cell whose
-# output has less than the hold guard at FF keeps its LVT cell.
+# Threshold-voltage swap after an ECO round
 source flow/common.tcl
 source flow/corners.tcl
 source flow/eco_procs.tcl
 load_routed $::env(SWAP_SOURCE)
 
-# One pass: the cells of every path under the margin, gathered before any swap, since the
-# paths that the search returns do not outlive a change to the netlist
+# One swap pass
+# LVT cells on every path under the margin take their SLVT twins, which have the same footprint
+# and pins, so no wire changes. A cell with less hold slack than the guard at FF stays LVT.
+# The cells are gathered before any swap, since the paths found do not outlive a netlist change.
 proc swap_pass {margin guard} {
     set db [ord::get_db]
     set ends [find_timing_paths -path_delay max -corner SS -group_path_count 100000 \
@@ -45,6 +45,7 @@ proc swap_pass {margin guard} {
     return [list $count [expr {[llength $swaps] / 2}] $held]
 }
 
+# Setup passes
 puts "extracted $::env(SWAP_SOURCE): setup WNS at SS [corner_slack SS max] ps, hold WNS at FF [corner_slack FF min] ps"
 set margin $::env(SWAP_MARGIN_PS)
 set guard $::env(SWAP_HOLD_PS)
@@ -59,10 +60,10 @@ for {set pass 1} {$pass <= 5} {incr pass} {
 }
 puts "swap: $total cells to SLVT"
 
-# A logic cell whose output slew at SS is over the given level takes its SLVT twin, which drives
-# harder on the same wires. Only the last swap is given the level, because the first one's
-# output feeds the second ECO round, which mends slew with buffers. The hold guard applies here
-# too, since no later stage repairs hold.
+# Slew pass
+# A logic cell whose output slew at SS is over the level takes its SLVT twin, which drives harder
+# on the same wires. Only the last swap gets a level, since the second ECO round mends slew after
+# the first. The hold guard applies here too, because no later stage repairs hold.
 if {[info exists ::env(SWAP_SLEW_PS)]} {
     set db [ord::get_db]
     foreach pin [get_pins -hierarchical * -filter direction==output] {
