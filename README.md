@@ -164,7 +164,9 @@ in a folder under `build/signoff/` with its log beside it. The tile's sign-off
 runs while the top is built, and the top's while the clock report and the
 project's own checks run (`scripts/run_checks.sh`, summary in
 `build/checks/summary.txt`). It took 5 h 33 min on 8 threads
-(runs/release-1.0.rst). Other targets take `LEVEL=tile` or `LEVEL=top` and
+(runs/release-1.0.rst). A release build adds `SIGNOFF_ARGS=--record`, which
+both `signoff run` calls receive, so that its figures become the recorded
+ones in `runs/signoff.csv`. Other targets take `LEVEL=tile` or `LEVEL=top` and
 `THREADS=8`:
 
 | Target | Result |
@@ -197,7 +199,8 @@ logic cell whose output slew at SS is over 310 ps its SLVT twin, unless its
 hold slack is under the guard.
 
 `build/` is a link to a folder outside the checkout. Every stage saves a
-database and reruns only when the content of its inputs changes.
+database and reruns only when the content of its inputs changes. The PDK's
+Liberty is unpacked into `build/liberty` at run time.
 
 ## Layout of the repository
 
