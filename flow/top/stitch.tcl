@@ -1,7 +1,6 @@
 # Scan outputs held low outside shift
-# Every scan_out is its chain's end ANDed with scan_en. In functional mode the port is then a
-# constant, so the wire from a tile's last scan flop to the west edge (up to 530 um) is no
-# functional path and needs no exception.
+# Each scan_out is its chain's end ANDed with scan_en. The port is then constant in functional
+# mode, and the wire from a tile's last scan flop to the west edge needs no exception.
 set block [ord::get_db_block]
 set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
 set enable [[$block findBTerm scan_en] getNet]
