@@ -1,4 +1,4 @@
-# Floorplan: outline, rows and tracks
+# Floorplan
 source flow/common.tcl
 load_design $::build_dir/1_synth.v
 read_constraints $::env(FUNC_SDC)

@@ -1,4 +1,4 @@
-# Macro placement, then the checks that every macro is legal
+# Macro placement
 source flow/common.tcl
 load_design $::build_dir/2_2_pins.odb
 
@@ -8,7 +8,7 @@ if {[llength $macros] && ![hook macros]} {
     error "flow/$::level/macros.tcl is missing, and the level has [llength $macros] macros"
 }
 
-# inside the core, on the grid, on a row, in an allowed orientation, apart
+# Legality checks
 set core [$block getCoreArea]
 set grid [[ord::get_db_tech] getManufacturingGrid]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]

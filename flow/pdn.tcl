@@ -2,7 +2,7 @@
 source flow/common.tcl
 load_design $::build_dir/2_3_macros.odb
 
-# taps by the kit's rule
+# Taps by the PDK's rule
 tapcell -distance 25 -tapcell_master $::tap_cell -endcap_master $::tap_cell \
     -halo_width_x 2 -halo_width_y 2
 
@@ -12,7 +12,7 @@ if {![hook pdn]} {
 global_connect
 pdngen
 
-# every supply pin on its net, every net a whole grid with pins
+# Supply pins and grid checks
 connect_supplies
 foreach net {VDD VSS} {
     check_power_grid -net $net -floorplanning
