@@ -36,7 +36,7 @@ set_output_delay {*}$outside -max 355 $stream_outputs
 set_output_delay {*}$outside -min 0 $stream_outputs
 
 # Reset, scan and status, west edge
-# Every west port gets the streams' budget. rst_n and the status outputs are registered at the edge.
+# West ports get the streams' budget, as rst_n and the status outputs are registered at the edge.
 set west_inputs [get_ports {rst_n scan_en scan_in[*]}]
 set west_outputs [get_ports {scan_out[*] stat_busy stat_error}]
 set_input_delay {*}$outside -max 355 $west_inputs
@@ -44,10 +44,6 @@ set_input_delay {*}$outside -min 0 $west_inputs
 set_output_delay {*}$outside -max 355 $west_outputs
 set_output_delay {*}$outside -min 0 $west_outputs
 
-# scan_in feeds only scan inputs (SI), and with scan_en held low every scan flop takes its
-# functional input, so no register depends on scan_in in this mode. The kit's scan flop keeps an
-# unconditional setup check on SI, which would time the wire from a west pin to a tile's first
-# scan flop (up to 530 um) at 889 ps. Its setup is left to the shift SDC and its hold stays.
-# scripts/check_scan_ports.tcl proves the structure on each level's layout. scan_out needs no
-# exception, because every scan output is gated by scan_en and is a constant here.
+# With scan_en low no register uses scan_in, but the PDK's scan flop still checks setup on SI,
+# over up to 530 um of wire from the west edge. That setup is left to the shift SDC, and hold stays.
 set_false_path -setup -from [get_ports {scan_in[*]}]

@@ -1,8 +1,6 @@
-# Reference edge of the top's port budgets
-# The budgets count from the mean clock arrival at the top's own registers. At the top the
-# tiles are macros, which at_mean_arrival leaves out. A flat session, which also holds the
-# tiles' registers, names the tiles in ::tile_instances, and the reference is then the top
-# register nearest the mean of the top's own registers, midway between early and late.
+# Reference edge of the top's port budgets (specification, section Reference edge)
+# A flat session names the tiles in ::tile_instances, and the reference is then the top register
+# nearest the mean of the top's own registers.
 proc port_reference {clock} {
     if {![info exists ::tile_instances]} {
         return [at_mean_arrival $clock]
