@@ -193,7 +193,7 @@ $(BUILD)/3_4_report.txt: $(HASH)/report.sha $(FAST_LIBS)
 	cat $(BUILD)/3_4_report_SS.txt $(BUILD)/3_4_report_FF.txt $(BUILD)/3_4_vt_share.txt > $@
 
 # Clock tree, with setup and hold repair against it
-LATE := $(COMMON) flow/corners.tcl
+LATE := $(COMMON) flow/corners.tcl flow/clock_procs.tcl
 
 $(HASH)/cts.sha: FORCE $(BUILD)/3_3_place.odb flow/cts.tcl $(LATE) $(call hook,clock)
 	$(call hash_recipe,,$(SETTINGS))
@@ -304,7 +304,7 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.def flow/gds.py $(GDS_BLOCKS)
 # Routed timing and clock figures, one session a corner, the Vt share and the layout picture
 FINAL_CORNERS := SS TT FF
 $(BUILD)/6_report.txt: $(BUILD)/6_final.spef $(BUILD)/6_final.gds flow/final_report.tcl scripts/vt_share.tcl \
-		scripts/routed_image.py $(TYPICAL_LIBS) $(FAST_LIBS)
+		flow/clock_procs.tcl scripts/routed_image.py $(TYPICAL_LIBS) $(FAST_LIBS)
 	@set -o pipefail; start=$$(date +%s); for corner in $(FINAL_CORNERS); do \
 		CORNER=$$corner STAGE=final_report $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) flow/final_report.tcl 2>&1 \
 			| tee $(LOGS)/final_report_$$corner.log || exit 1; \

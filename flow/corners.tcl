@@ -1,4 +1,6 @@
 # Sessions with several corners, for the stages after placement
+source flow/clock_procs.tcl
+
 # Hold is repaired at FF and setup at SS in one session, so both corners' Liberty is loaded.
 proc load_design_corners {input corners} {
     define_corners {*}$corners
@@ -46,12 +48,9 @@ proc report_macro_clocks {} {
     sta::worst_slack_cmd max
     foreach inst [[ord::get_db_block] getInsts] {
         if {![[$inst getMaster] isBlock]} continue
-        set pin [lindex [get_pins [$inst getName]/clk] 0]
         set times {}
-        dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
-            dict for {corner seconds} $corners {
-                lappend times "$corner [format %.1f [expr {$seconds * 1e12}]]"
-            }
+        dict for {corner seconds} [macro_clock_arrival [$inst getName] clk] {
+            lappend times "$corner [format %.1f [expr {$seconds * 1e12}]]"
         }
         puts "[$inst getName]/clk arrival (ps): [join $times {, }]"
     }

@@ -1,5 +1,6 @@
 # Routed timing and clock figures at one corner, on the extracted parasitics
 source flow/common.tcl
+source flow/clock_procs.tcl
 load_design $::build_dir/6_final.odb
 set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)
@@ -18,6 +19,8 @@ set core [$block getCoreArea]
 set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
 
 # Clock arrival at the registers, as the port budgets count it
+# ::clock_arrival::measure is one of the sign-off command's SDC procedures (/opt/signoff/sdc.tcl),
+# which the SDC reads.
 lassign [::clock_arrival::measure clk] name arrivals means
 set mean [expr {[lindex [dict values $means] 0] * 1e12}]
 set clock_pins {}
@@ -69,8 +72,7 @@ puts $handle [format "clock_pin_slew_max_ps %.1f" $worst_slew]
 # Clock arrival at each macro's clock pin; a tile's registers follow by its own insertion delay
 foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} continue
-    set pin [lindex [get_pins [$inst getName]/clk] 0]
-    set arrival [lindex [dict values [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk]] 0]
+    set arrival [lindex [dict values [macro_clock_arrival [$inst getName] clk]] 0]
     puts $handle [format "macro_clock_ps %s %.1f" [$inst getName] [expr {$arrival * 1e12}]]
 }
 close $handle

@@ -20,6 +20,7 @@ set report $::env(REPORT)
 file delete -force $report
 
 source flow/common.tcl
+source flow/clock_procs.tcl
 load_design $database
 
 # Parasitics
@@ -49,22 +50,13 @@ if {[llength $libraries] != 1} {
     error "expected one Liberty library of fmb_tile, found [llength $libraries]"
 }
 set tile_liberty [get_property [lindex $libraries 0] filename]
-set handle [open $tile_liberty]
-set text [read $handle]
-close $handle
-if {![regexp {time_unit\s*:\s*"1ps"} $text]} {
-    error "$tile_liberty does not give time in ps"
-}
 set insertion_type [dict get {SS max_clock_tree_path FF min_clock_tree_path} $::corner]
-set start [string first {pin("clk")} $text]
-set clock_group [string range $text $start [string first "pin(" $text [expr {$start + 1}]]]
-set pattern [format {timing_type\s*:\s*%s\s*;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $insertion_type]
-if {$start < 0 || ![regexp $pattern $clock_group -> insertion]} {
-    error "$tile_liberty has no $insertion_type rise on pin clk"
-}
+set insertion [tile_insertion $tile_liberty $insertion_type]
 
 # Register arrivals
 # Every arrival here is midway between early and late, as the port budgets count it.
+# mean_clock_arrival and ::clock_arrival are the sign-off command's SDC procedures
+# (/opt/signoff/sdc.tcl), which the SDC reads.
 set mean [mean_clock_arrival clk]
 set arrivals [lindex [::clock_arrival::measure clk] 1]
 if {![dict size $arrivals] || $mean == 0.0} {
@@ -78,15 +70,7 @@ set earliest [tcl::mathfunc::min {*}$latencies]
 set latest [tcl::mathfunc::max {*}$latencies]
 
 proc midpoint_arrival {instance} {
-    set pin [$instance find_pin clk]
-    if {$pin eq "NULL"} {
-        error "[get_full_name $instance] has no pin clk"
-    }
-    set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-    if {![dict exists $found clk]} {
-        error "no clock arrival at [get_full_name $pin]"
-    }
-    return [expr {[lindex [dict values [dict get $found clk]] 0] * 1e12}]
+    return [expr {[lindex [dict values [macro_clock_arrival [get_full_name $instance] clk]] 0] * 1e12}]
 }
 
 # Tiles and SRAMs

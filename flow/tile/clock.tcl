@@ -1,36 +1,8 @@
 # Tile clock tree: roots at the clock pin, one branch level, then each gate and its leaf
+source flow/clock_procs.tcl
 
 set block [ord::get_db_block]
 set db [ord::get_db]
-
-proc microns {value} {
-    return [ord::dbu_to_microns $value]
-}
-
-proc dbu {value} {
-    return [ord::microns_to_dbu $value]
-}
-
-# A placed clock buffer on the input net; returns its new output net
-proc clock_buffer {name master x y input} {
-    set block [ord::get_db_block]
-    set inst [odb::dbInst_create $block $master $name]
-    $inst setLocation [dbu $x] [dbu $y]
-    $inst setPlacementStatus PLACED
-    set output [odb::dbNet_create $block ${name}_clk]
-    $output setSigType CLOCK
-    [$inst findITerm A] connect $input
-    [$inst findITerm Y] connect $output
-    lappend ::clock_buffers $inst
-    return $output
-}
-
-proc reconnect {iterms net} {
-    foreach iterm $iterms {
-        $iterm disconnect
-        $iterm connect $net
-    }
-}
 
 # Mean location of the pins' instances, in microns
 proc centroid {iterms} {

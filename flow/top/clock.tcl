@@ -1,13 +1,10 @@
 # Clock trunk of the top, with the builder's trees below its taps
+source flow/clock_procs.tcl
 
 set block [ord::get_db_block]
 set db [ord::get_db]
 set trunk_buffer [$db findMaster BUFx16f_ASAP7_75t_L]
 set branch_buffer [$db findMaster BUFx12_ASAP7_75t_L]
-
-proc microns {value} {
-    return [ord::dbu_to_microns $value]
-}
 
 proc pin_xy {iterm} {
     lassign [$iterm getAvgXY] found x y
@@ -23,24 +20,6 @@ proc centroid {iterms} {
         lappend ys $y
     }
     return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
-}
-
-# A placed clock buffer on the input net; returns its new output net
-proc clock_buffer {name master x y input} {
-    set block [ord::get_db_block]
-    set inst [odb::dbInst_create $block $master $name]
-    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-    $inst setPlacementStatus PLACED
-    set output [odb::dbNet_create $block ${name}_clk]
-    $output setSigType CLOCK
-    [$inst findITerm A] connect $input
-    [$inst findITerm Y] connect $output
-    return $output
-}
-
-proc move_sink {iterm net} {
-    $iterm disconnect
-    $iterm connect $net
 }
 
 # Late arrival at SS, in ps
@@ -162,7 +141,7 @@ foreach iterm [concat $tiles $srams] {
     } else {
         set parent [dict get $taps [nearest_tap $y]]
     }
-    move_sink $iterm [clock_buffer $name $branch_buffer $x $y $parent]
+    reconnect [list $iterm] [clock_buffer $name $branch_buffer $x $y $parent]
     dict set branches $iterm $name
 }
 
@@ -178,8 +157,8 @@ foreach iterm $gates {
     }
     dict set gated $iterm $sinks
     lassign [centroid $sinks] x y
-    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-    move_sink $iterm [dict get $taps [nearest_tap $y]]
+    $inst setLocation [dbu $x] [dbu $y]
+    reconnect [list $iterm] [dict get $taps [nearest_tap $y]]
 }
 
 # Free registers in groups, one for each tap, each with a root at its centroid
@@ -191,9 +170,7 @@ set tree_nets {}
 dict for {key sinks} $groups {
     lassign [centroid $sinks] x y
     set net [clock_buffer clock_group_$key $branch_buffer $x $y [dict get $taps $key]]
-    foreach iterm $sinks {
-        move_sink $iterm $net
-    }
+    reconnect $sinks $net
     lappend tree_nets [$net getName]
     puts [format "register group %s: %d registers, root at (%.1f, %.1f)" $key [llength $sinks] $x $y]
 }
@@ -256,7 +233,7 @@ proc attach {input own target reach pattern} {
     if {$best eq ""} {
         error "no clock net within $reach um of [iterm_name $input]"
     }
-    move_sink $input [[$best findITerm Y] getNet]
+    reconnect [list $input] [[$best findITerm Y] getNet]
     return [list [$best getName] [expr {$best_time - $target}]]
 }
 
@@ -275,7 +252,7 @@ proc add_stages {name input sinks target} {
         incr stages
         set before [mean_arrival $sinks]
         set output [clock_buffer ${name}_stage_$stages $master [expr {$x - 1.0 * $stages}] $y [$input getNet]]
-        move_sink $input $output
+        reconnect [list $input] $output
         estimate_parasitics -placement
         set stage_delay [expr {[mean_arrival $sinks] - $before}]
     }
@@ -294,19 +271,8 @@ proc mean_arrival {iterms} {
 # A tile's registers come after its pin by its insertion delay, the latest register's in its
 # Liberty at SS. The arrivals here are late ones, with the SDC's 5% derate, so the tile's
 # insertion gets that derate too.
-proc tile_insertion {} {
-    set path [lsearch -inline $::env(MACRO_LIBS) */fmb_tile_SS.lib]
-    set handle [open $path]
-    set text [read $handle]
-    close $handle
-    set pin [string range $text [string first {pin("clk")} $text] end]
-    set pattern {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}
-    if {![regexp $pattern $pin -> time]} {
-        error "no max_clock_tree_path on the clock pin in $path"
-    }
-    return $time
-}
-set insertion [expr {1.05 * [tile_insertion]}]
+set tile_liberty [lsearch -inline $::env(MACRO_LIBS) */fmb_tile_SS.lib]
+set insertion [expr {1.05 * [tile_insertion $tile_liberty max_clock_tree_path]}]
 set target [expr {[mean_arrival $tiles] + $insertion}]
 puts [format "target %.1f ps at SS: the tiles' registers, with an insertion of %.1f ps" $target $insertion]
 

@@ -1,0 +1,67 @@
+# Clock procedures of both levels
+
+proc microns {value} {
+    return [ord::dbu_to_microns $value]
+}
+
+proc dbu {value} {
+    return [ord::microns_to_dbu $value]
+}
+
+# Placed clock buffer on the input net, returning its output net
+proc clock_buffer {name master x y input} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setLocation [dbu $x] [dbu $y]
+    $inst setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_clk]
+    $output setSigType CLOCK
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $output
+    lappend ::clock_buffers $inst
+    return $output
+}
+
+proc reconnect {iterms net} {
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+
+# Clock arrival at a macro's pin clk, {corner seconds} midway between early and late
+# The namespace ::clock_arrival belongs to the sign-off command's SDC procedures
+# (/opt/signoff/sdc.tcl), which every SDC of the flow reads.
+proc macro_clock_arrival {instance clock} {
+    set pin [get_pins -quiet $instance/clk]
+    if {![llength $pin]} {
+        error "$instance has no pin clk"
+    }
+    set found [::clock_arrival::at_vertex [lindex [[lindex $pin 0] vertices] 0] rise]
+    if {![dict exists $found $clock]} {
+        error "no arrival of $clock at $instance/clk"
+    }
+    return [dict get $found $clock]
+}
+
+# Tile insertion delay in ps, the clock tree path of pin clk in the tile's Liberty
+# The type is max_clock_tree_path or min_clock_tree_path.
+proc tile_insertion {liberty type} {
+    set handle [open $liberty]
+    set text [read $handle]
+    close $handle
+    if {![regexp {time_unit\s*:\s*"1ps"} $text]} {
+        error "$liberty does not give time in ps"
+    }
+    set start [string first {pin("clk")} $text]
+    if {$start < 0} {
+        error "$liberty has no pin clk"
+    }
+    set end [string first "pin(" $text [expr {$start + 1}]]
+    set clock_group [string range $text $start [expr {$end < 0 ? "end" : $end}]]
+    set pattern [format {timing_type\s*:\s*%s\s*;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $type]
+    if {![regexp $pattern $clock_group -> insertion]} {
+        error "$liberty has no $type rise on pin clk"
+    }
+    return $insertion
+}
