@@ -149,6 +149,7 @@ proc choose_size {inst sizes slew_limit} {
     }
     if {$best eq ""} {
         set best [lindex $sizes end]
+        puts "[$inst getName]: no size keeps its sinks within $slew_limit ps, so it takes [$best getName]"
     }
     $inst swapMaster $best
 }

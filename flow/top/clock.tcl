@@ -132,8 +132,8 @@ proc nearest_tap {y} {
 set branches {}
 foreach iterm [concat $tiles $srams] {
     lassign [pin_xy $iterm] x y
-    # A location is a cell's lower-left corner, and a BUFx12 is 0.9 um wide, so both branches
-    # sit about 1 um inside their column's edge.
+    # A location is a cell's lower-left corner and a BUFx12 is 0.9 um wide, so both branches
+    # sit about 1 um inside the channel's edge.
     set x [expr {$x < $channel_x ? $west_edge + 1.0 : $east_edge - 2.0}]
     set name clock_[string map {\\ "" [ "" ] "" . _} [[$iterm getInst] getName]]
     if {$iterm in $tiles} {
@@ -241,12 +241,16 @@ proc attach {input own target reach pattern} {
 proc add_stages {name input sinks target} {
     set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
     lassign [pin_xy $input] x y
-    # The first guess is one BUFx12 stage at SS. Six stages is the most that any branch needs.
+    # The first guess is one BUFx12 stage at SS. No branch here needs more than six stages.
     set stages 0
     set stage_delay 30.0
-    while {$stages < 6} {
+    while 1 {
         set early [expr {$target - [mean_arrival $sinks]}]
         if {$early < $stage_delay / 2} {
+            break
+        }
+        if {$stages == 6} {
+            puts [format "%s: stopped at six stages, still %.1f ps early" $name $early]
             break
         }
         incr stages
@@ -269,10 +273,16 @@ proc mean_arrival {iterms} {
 
 # Tiles
 # A tile's registers come after its pin by its insertion delay, the latest register's in its
-# Liberty at SS. The arrivals here are late ones, with the SDC's 5% derate, so the tile's
-# insertion gets that derate too.
+# Liberty at SS. The arrivals here are late ones, so the insertion takes the late cell derate,
+# which is read from the SDC to keep the two alike.
+set handle [open $::env(FUNC_SDC)]
+set sdc [read $handle]
+close $handle
+if {![regexp -line {^set_timing_derate -late ([0-9.]+) -cell_delay$} $sdc -> late_derate]} {
+    error "$::env(FUNC_SDC) has no late cell derate of the whole design"
+}
 set tile_liberty [lsearch -inline $::env(MACRO_LIBS) */fmb_tile_SS.lib]
-set insertion [expr {1.05 * [tile_insertion $tile_liberty max_clock_tree_path]}]
+set insertion [expr {$late_derate * [tile_insertion $tile_liberty max_clock_tree_path]}]
 set target [expr {[mean_arrival $tiles] + $insertion}]
 puts [format "target %.1f ps at SS: the tiles' registers, with an insertion of %.1f ps" $target $insertion]
 
@@ -315,6 +325,10 @@ foreach iterm $srams {
         if {[llength $clock_pin]} {
             lappend clock_pins $clock_pin
         }
+    }
+    if {![llength $clock_pins]} {
+        puts "[$inst getName]: no register paths, so its branch stays on its tap"
+        continue
     }
     set total 0.0
     foreach clock_pin $clock_pins {
