@@ -1,6 +1,6 @@
-# Sessions with several corners, for the stages after placement
 source flow/clock_procs.tcl
 
+# Design at several corners
 # Hold is repaired at FF and setup at SS in one session, so both corners' Liberty is loaded.
 proc load_design_corners {input corners} {
     define_corners {*}$corners
@@ -32,7 +32,7 @@ proc set_layers {} {
 }
 
 # Global-routing derating of the lower layers
-# With the kit's 0.25 on every layer, global routing put 41% on M2 and 35% on M3 against 10%
+# With the PDK's 0.25 on every layer, global routing put 41% on M2 and 35% on M3 against 10%
 # on M4 and under 3% above, and detailed routing met 5,169 violations on M2 and M3 in its
 # first pass. The lower layers are derated harder, so that long wires go up.
 proc derate_routing_layers {} {
@@ -42,9 +42,9 @@ proc derate_routing_layers {} {
     set_global_routing_layer_adjustment M5-M6 0.15
 }
 
-# Clock arrival at each macro's clock pin, in ps, for every corner loaded
+# Macro clock arrivals in ps at every corner loaded
 proc report_macro_clocks {} {
-    # forces a timing update before arrivals are read
+    # The arrivals are read from the timing graph, so the timing is updated first.
     sta::worst_slack_cmd max
     foreach inst [[ord::get_db_block] getInsts] {
         if {![[$inst getMaster] isBlock]} continue

@@ -1,4 +1,4 @@
-# Routed timing and clock figures at one corner, on the extracted parasitics
+# Routed figures at one corner
 source flow/common.tcl
 source flow/clock_procs.tcl
 load_design $::build_dir/6_final.odb
@@ -6,6 +6,7 @@ set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)
 read_spef $::build_dir/6_final.spef
 
+# Cells and utilization
 set block [ord::get_db_block]
 set cells 0
 set cell_area 0.0
@@ -28,7 +29,7 @@ dict for {pin corners} $arrivals {
     dict set clock_pins [get_full_name $pin] [get_full_name [$pin instance]]
 }
 
-# Registers on port paths: the end of every path from an input, the start of every path to an output
+# Registers on port paths, at either end
 set port_registers {}
 foreach path [find_timing_paths -from [all_inputs -no_clocks] -group_path_count 100000 -endpoint_path_count 1] {
     dict set port_registers [get_full_name [[$path pin] instance]] 1
@@ -41,6 +42,7 @@ foreach path [find_timing_paths -to [all_outputs] -group_path_count 100000 -endp
     }
 }
 
+# Latency spread, port offset and slew
 set latencies {}
 set port_offset 0.0
 set worst_slew 0.0
@@ -53,6 +55,7 @@ dict for {pin corners} $arrivals {
     set worst_slew [expr {max($worst_slew, [get_property $pin slew_max])}]
 }
 
+# Figures
 set report $::build_dir/6_report_$::corner.txt
 set handle [open $report w]
 puts $handle "corner $::corner"
@@ -69,7 +72,8 @@ puts $handle [format "clock_skew_ps %.1f" [expr {[tcl::mathfunc::max {*}$latenci
 puts $handle [format "port_registers %d\nport_register_offset_ps %.1f" [dict size $port_registers] $port_offset]
 puts $handle [format "clock_pin_slew_max_ps %.1f" $worst_slew]
 
-# Clock arrival at each macro's clock pin; a tile's registers follow by its own insertion delay
+# Macro clock arrivals
+# A tile's registers follow its pin by the tile's own insertion delay.
 foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set arrival [lindex [dict values [macro_clock_arrival [$inst getName] clk]] 0]
@@ -77,6 +81,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 close $handle
 
+# Worst paths and violators
 report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 1 >> $report
 report_checks -path_delay min -group_path_count 5 -fields {slew capacitance fanout} -digits 1 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report

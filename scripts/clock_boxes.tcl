@@ -1,5 +1,4 @@
-# Boxes of the top's clock structure for scripts/layout_image.py: macros, clock cells by kind
-# and each clock net drawn as straight runs from its driver to its sinks
+# Clock structure of the top as boxes for scripts/layout_image.py
 read_db $::env(IMAGE_DB)
 set block [ord::get_db_block]
 set handle [open $::env(IMAGE_BOXES) w]
@@ -42,7 +41,8 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Clock nets above the builder's leaves: a horizontal then a vertical run to every sink
+# Clock nets above the builder's leaves
+# Each net is drawn as a horizontal and then a vertical run from its driver to every sink.
 set half [ord::microns_to_dbu 0.3]
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {

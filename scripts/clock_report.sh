@@ -1,5 +1,5 @@
 #!/bin/bash
-# The top's clock figures at SS and FF for one database: scripts/clock_report.sh DB [SPEF]
+# Clock figures of the top at SS and FF
 set -u
 cd "$(dirname "$0")/.."
 : "${PLACE_LIBS:?the Liberty lists of the top come from make LEVEL=top}"

@@ -1,6 +1,7 @@
-# Clock figures of fmb_top at one corner, on the tree stage's database or the final one
+# Clock figures of fmb_top at one corner
 # Run from the repository root: CORNER=SS|FF DB=x.odb [SPEF=x.spef] REPORT=x.txt openroad -exit -no_init -no_splash scripts/clock_report.tcl
 
+# Inputs
 if {![info exists ::env(CORNER)] || $::env(CORNER) ni {SS FF}} {
     error "CORNER must be SS or FF"
 }
@@ -16,6 +17,8 @@ foreach path [list $database $spef] {
         error "cannot read $path"
     }
 }
+
+# An old report is removed first, so that a failed run leaves none.
 set report $::env(REPORT)
 file delete -force $report
 

@@ -1,4 +1,4 @@
-# Tile clock tree: roots at the clock pin, one branch level, then each gate and its leaf
+# Clock tree of the tile
 source flow/clock_procs.tcl
 
 set block [ord::get_db_block]
@@ -16,8 +16,8 @@ proc centroid {iterms} {
     return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
 }
 
-# Pins in the given number of parts of near-equal count, each cut made across the longer
-# side of the part's box, so that every part stays compact
+# Pins in parts of near-equal count
+# Each cut is made across the longer side of the part's box, so that every part stays compact.
 proc split_pins {iterms parts} {
     if {$parts <= 1} {
         return [list $iterms]
@@ -57,8 +57,7 @@ foreach iterm [$clock_net getITerms] {
 }
 puts "clock sinks: [llength $gates] gates, [llength $registers] free registers"
 
-# Every buffer starts at BUFx12, in the middle of the range, and is sized once the tree stands.
-set buffer_sizes [lmap name {BUFx4 BUFx6f BUFx12 BUFx12f BUFx16f BUFx24} {$db findMaster ${name}_ASAP7_75t_L}]
+# Every buffer starts at BUFx12, in the middle of the size range, and is sized once the tree stands.
 set start_size [$db findMaster BUFx12_ASAP7_75t_L]
 set ::clock_buffers {}
 
@@ -159,6 +158,7 @@ proc choose_size {inst sizes slew_limit} {
 # estimated again before each level. Slew at the sinks is held to 40 ps at SS, well inside
 # sign-off's 60 ps at TT.
 set slew_limit 40.0
+set buffer_sizes [lmap name {BUFx4 BUFx6f BUFx12 BUFx12f BUFx16f BUFx24} {$db findMaster ${name}_ASAP7_75t_L}]
 foreach depth {{clock_leaf_* clock_free_leaf_*} clock_stand_in_* clock_branch_* clock_root_*} {
     estimate_parasitics -placement
     foreach pattern $depth {
@@ -168,12 +168,14 @@ foreach depth {{clock_leaf_* clock_free_leaf_*} clock_stand_in_* clock_branch_* 
     }
 }
 
+# Sizes taken
 set sizes {}
 foreach inst $::clock_buffers {
     dict incr sizes [[$inst getMaster] getName]
 }
 puts "clock buffers: $sizes"
 
+# Legalised and fixed
 # The tree's cells are fixed once legal, so that the legaliser after repair moves the new
 # cells around them and the tree keeps its balance.
 detailed_placement

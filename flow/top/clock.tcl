@@ -3,8 +3,6 @@ source flow/clock_procs.tcl
 
 set block [ord::get_db_block]
 set db [ord::get_db]
-set trunk_buffer [$db findMaster BUFx16f_ASAP7_75t_L]
-set branch_buffer [$db findMaster BUFx12_ASAP7_75t_L]
 
 proc pin_xy {iterm} {
     lassign [$iterm getAvgXY] found x y
@@ -93,6 +91,7 @@ set centre_y [expr {($pair0 + $pair1 + $pair2 + $pair3) / 4}]
 set south_y [expr {($pair0 + $pair1) / 2}]
 set north_y [expr {($pair2 + $pair3) / 2}]
 
+set trunk_buffer [$db findMaster BUFx16f_ASAP7_75t_L]
 set net [clock_buffer clock_root $trunk_buffer $channel_x $band_y $clock_net]
 set repeaters 2
 for {set index 1} {$index <= $repeaters} {incr index} {
@@ -129,6 +128,7 @@ proc nearest_tap {y} {
 # Each tile and each SRAM on a branch buffer of its own, in the channel beside its pin
 # The tiles hang on the splits, one stage above the taps, because their own trees are deeper
 # than the registers' trees below the taps.
+set branch_buffer [$db findMaster BUFx12_ASAP7_75t_L]
 set branches {}
 foreach iterm [concat $tiles $srams] {
     lassign [pin_xy $iterm] x y
