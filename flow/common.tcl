@@ -83,9 +83,9 @@ proc free_scan_enable {} {
     }
 }
 
-# The enable switches only while shifting, where the shift SDC gives it 6 ns of the 10 ns
-# period. Timed at 889 ps, its fanout drew a chain of setup buffers in every repair stage, so
-# the flow's sessions drop its setup check. Its hold check stays.
+# The enable switches only while shifting, where the shift SDCs leave it 4 ns of the 10 ns
+# period in the tile and 6 ns at the top. Timed at 889 ps, its fanout drew a chain of setup
+# buffers in every repair stage, so the flow's sessions drop its setup check. Its hold check stays.
 proc relax_scan_enable {} {
     set_false_path -setup -from [get_ports scan_en]
 }
