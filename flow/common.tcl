@@ -7,8 +7,6 @@ set ::platform_dir $::env(PLATFORM_DIR)
 set ::threads $::env(THREADS)
 set ::corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 set ::site asap7sc7p5t
-set ::tap_cell TAPCELL_ASAP7_75t_L
-set ::place_density 0.60
 set ::min_route_layer M2
 set ::max_route_layer [expr {$::level eq "tile" ? "M6" : "M7"}]
 

@@ -10,7 +10,8 @@ set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $::min_route_layer-$::max_route_layer
 hook place
 
-global_placement -timing_driven -routability_driven -density $::place_density
+set place_density 0.60
+global_placement -timing_driven -routability_driven -density $place_density
 stitch_scan_chains
 hook stitch
 connect_supplies

@@ -3,7 +3,8 @@ source flow/common.tcl
 load_design $::build_dir/2_3_macros.odb
 
 # Taps by the PDK's rule
-tapcell -distance 25 -tapcell_master $::tap_cell -endcap_master $::tap_cell \
+set tap_cell TAPCELL_ASAP7_75t_L
+tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x 2 -halo_width_y 2
 
 if {![hook pdn]} {
