@@ -3,6 +3,7 @@ source flow/common.tcl
 load_design $::build_dir/3_2_resize.odb
 read_constraints $::env(FUNC_SDC)
 free_scan_enable
+relax_scan_enable
 
 detailed_placement
 optimize_mirroring
