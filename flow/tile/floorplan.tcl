@@ -1,8 +1,19 @@
-# Tile outline: 58% utilization and twice as tall as wide
-# The area counts every flop as its scan twin, since the scan stage swaps them before placement,
-# so that placement starts from 58%.
+# Tile outline, 58% utilization and twice as tall as wide
 set block [ord::get_db_block]
 set db [ord::get_db]
+foreach library [$db getLibs] {
+    set row_site [$library findSite $::site]
+    if {$row_site ne "NULL"} {
+        break
+    }
+}
+if {$row_site eq "NULL"} {
+    error "no site $::site in the LEF"
+}
+set row_height [ord::dbu_to_microns [$row_site getHeight]]
+set site_width [ord::dbu_to_microns [$row_site getWidth]]
+
+# Flops count as their scan twins, which the scan stage puts in before placement.
 set cell_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -13,8 +24,6 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
 set utilization 0.58
-set site_width 0.054
-set row_height 0.270
 
 # Core width in sites and height in row pairs, so that the tile keeps the top's rail order.
 set core_width [expr {sqrt($cell_area / $utilization / 2.0)}]
