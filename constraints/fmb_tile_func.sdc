@@ -18,16 +18,16 @@ set_timing_derate -late 1.05 -net_delay
 # Port drive and load
 # The tile's timing views are written with ::abstract_views set, because write_timing_model
 # would otherwise fold the driving cell into every arc.
-set inputs [all_inputs -no_clocks]
-set outputs [all_outputs]
 if {!([info exists ::abstract_views] && $::abstract_views)} {
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 }
-set_load 10 $outputs
+set_load 10 [all_outputs]
 
 # Port budgets, 60% of the period to the top
 set outside [at_mean_arrival clk]
+set inputs [all_inputs -no_clocks]
 set_input_delay {*}$outside -max 533 $inputs
 set_input_delay {*}$outside -min 0 $inputs
+set outputs [all_outputs]
 set_output_delay {*}$outside -max 533 $outputs
 set_output_delay {*}$outside -min 0 $outputs
