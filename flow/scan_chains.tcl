@@ -1,6 +1,4 @@
 # Scan chains stitched by location
-# Each chain owns a band of the core and runs out from the scan pins and back, so that both of
-# its ends lie near the pins. The flops of a chain are taken in rows of bands, snaking in x.
 proc stitch_scan_chains {} {
     set block [ord::get_db_block]
     set flops {}
@@ -27,6 +25,9 @@ proc stitch_scan_chains {} {
     # chain bands by flop count, in y
     set flops [lmap item [lsort -integer -index 0 [lmap inst $flops {list [lindex [$inst getLocation] 1] $inst}]] {lindex $item 1}]
     set per_chain [expr {int(ceil([llength $flops] / double($chains)))}]
+
+    # Bands are ten rows (2.7 um) tall, near sqrt(3A/n) for a chain's share A of the core and its n
+    # flops, the height at which a snake through uniformly spread flops has its shortest wire.
     set band [expr {[ord::microns_to_dbu 2.7]}]
     foreach chain $free {
         set index [lsearch $free $chain]
@@ -35,7 +36,8 @@ proc stitch_scan_chains {} {
         set scan_out [$block findBTerm "scan_out\[$chain\]"]
         set pin_y [[$scan_in getBBox] yCenter]
 
-        # out along the west half, back along the east half, in bands away from the pins
+        # Each chain runs out along the west half and back along the east half, snaking in x band by
+        # band, so that both of its ends lie near the scan pins.
         set xs [lsort -integer [lmap inst $members {lindex [$inst getLocation] 0}]]
         set middle [lindex $xs [expr {[llength $xs] / 2}]]
         set outbound {}

@@ -47,6 +47,8 @@ setundef -zero
 set constraints [file join $out_dir abc.constr]
 set handle [open $constraints w]
 puts $handle "set_driving_cell BUFx2_ASAP7_75t_L"
+# ABC puts this load on every output of the logic it maps, flop inputs included, so it takes the
+# ASAP7 platform's ABC load (ABC_LOAD_IN_FF, 3.898 fF) and not the SDC's 10 fF port load.
 puts $handle "set_load 3.9"
 close $handle
 set lib_args {}
