@@ -12,7 +12,7 @@ set ::max_route_layer [expr {$::level eq "tile" ? "M6" : "M7"}]
 
 set_thread_count $::threads
 
-# The kit's Liberty has timing groups on output pins, which OpenSTA warns about and skips.
+# The PDK's Liberty has timing groups on output pins, which OpenSTA warns about and skips.
 suppress_message STA 1212
 
 # Liberty of one corner

@@ -1,13 +1,11 @@
-# GDS of a routed block: its DEF with the cells' layouts, in the platform's layer map
-# klayout -b -r flow/gds.py -rd lyt=PLATFORM.lyt -rd lefs="..." -rd cells="..." \
-#     -rd in_def=FILE -rd top=NAME -rd out=FILE [-rd empty="PATTERN ..."] [-rd blocks="GDS ..."]
+# GDS of a routed block from its DEF and the cells' layouts
 import fnmatch
 import os
 import sys
 
 import pya
 
-# Macros that the kit ships with a LEF alone, such as its SRAMs, stay empty cells, and hardened
+# Macros that the PDK ships with a LEF alone, such as its SRAMs, stay empty cells, and hardened
 # blocks come with their own GDS.
 try:
     empty
@@ -32,7 +30,7 @@ block = layout.cell(top)
 if block is None:
     sys.exit(f"no cell {top} in the DEF")
 
-# Cells keep only the names from the DEF: their layouts come from the kit's GDS.
+# Cells keep only their names from the DEF, and their layouts come from the PDK's GDS.
 for cell in layout.each_cell():
     if cell.cell_index() != block.cell_index() and not cell.name.startswith("VIA"):
         cell.clear()
@@ -42,7 +40,7 @@ for path in cells.split():
 # Hardened blocks
 # A block's GDS holds its own copies of the cells and vias that the top uses too. Read into
 # the same cells they would add their shapes a second time, so every cell that exists already
-# is kept and the block's copy skipped. This needs the kit's cells read first, because an empty
+# is kept and the block's copy skipped. This needs the PDK's cells read first, because an empty
 # cell is filled by any reader. The block's own cell is read under its name and takes
 # the place of the DEF's empty one.
 if blocks:

@@ -1,4 +1,4 @@
-# Placed timing at one corner: setup at SS, hold at FF
+# Placed timing at one corner, setup at SS and hold at FF
 source flow/common.tcl
 load_design $::build_dir/3_3_place.odb
 read_constraints $::env(FUNC_SDC)
@@ -37,7 +37,7 @@ if {$::corner eq "FF"} {
     report_checks -path_delay max -group_path_count 200 -format end -digits 1 >> $report
 }
 
-# Global routing trial for congestion, with the kit's derating of every layer
+# Global routing trial for congestion, with the ASAP7 platform's derating of every layer
 if {$::corner eq "SS"} {
     set_routing_layers -signal $::min_route_layer-$::max_route_layer -clock $::min_route_layer-$::max_route_layer
     set_global_routing_layer_adjustment $::min_route_layer-$::max_route_layer 0.25

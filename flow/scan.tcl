@@ -1,5 +1,4 @@
-# Scan flops: every flop becomes the kit's scan twin, its enable on scan_en
-# Chains are stitched by location after global placement (flow/gpl.tcl).
+# Scan flops, each flop swapped for its scan twin with SE on scan_en
 source flow/common.tcl
 load_design $::build_dir/2_4_pdn.odb
 

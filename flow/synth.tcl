@@ -1,4 +1,4 @@
-# Synthesis, one level, mapped to the kit's LVT cells at the slow corner
+# Synthesis of one level to the PDK's LVT cells at the slow corner
 yosys -import
 
 set design $::env(DESIGN)
@@ -27,7 +27,7 @@ foreach box $::env(BLACKBOXES) {
 hierarchy -check -top $design
 
 # generic synthesis
-# Adders stay generic here and ABC maps them for delay afterwards, because the kit's full-adder
+# Adders stay generic here and ABC maps them for delay afterwards, because the PDK's full-adder
 # cells made the 8x8 multipliers and the 32-bit accumulators too slow for the clock.
 synth -top $design -flatten -booth -noabc -extra-map +/choices/kogge-stone.v
 opt -purge

@@ -1,4 +1,4 @@
-# Tile grid: M1 and M2 rails, M5 and M6 straps, supply pins on M6
+# Tile grid with M1 and M2 rails, M5 and M6 straps and supply pins on M6
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 set_voltage_domain -name CORE -power VDD -ground VSS

@@ -1,11 +1,6 @@
-# Tile pins, all on the west edge in R0
-# At the top the tiles face the spine with this edge, the west column mirrored so that it faces
-# east, and every tile's stubs run across the SRAM column to the trunk in the central channel.
-# From south to north the groups follow the trunk: rd_ first, because rd_data runs down to the
-# readout in the south band, then the drain and expansion buses from the broadcast registers.
-# Clock, reset and scan sit between them, near the middle of the edge, where the tile's own
-# tree will start. Within a bus the bits rise from south to north, and ex_weight keeps each PE's
-# byte together.
+# Tile pins on the west edge, in the order of the top's trunk
+
+# Ports of each pattern in dictionary order
 proc ports {args} {
     set found {}
     foreach pattern $args {
@@ -14,6 +9,7 @@ proc ports {args} {
     return $found
 }
 
+# Groups from south to north
 set groups [list \
     [ports rd_data*] \
     [ports rd_sel*] \
@@ -23,8 +19,8 @@ set groups [list \
     [ports ex_valid ex_first ex_last ex_act*] \
     [ports ex_weight*]]
 
-# Each group gets a stretch of the edge in proportion to its pins, with the order kept inside it.
-# Pins are spread evenly on M4 tracks, with one spare slot in each group's stretch.
+# Pin regions by group
+# Each group's stretch is in proportion to its pins and holds one spare slot.
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set bottom [expr {[ord::dbu_to_microns [$die yMin]] + 1.0}]
