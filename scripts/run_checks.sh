@@ -9,7 +9,7 @@ mkdir -p "$out"
 openroad_script=(openroad -exit -no_init -no_splash -threads 1)
 liberty=${PLACE_LIBS:?the Liberty list comes from make checks}
 
-# Each check leaves its log and exit code; the summary reads them in order at the end.
+# Log and exit code of each check
 keys=()
 run() {
     local key=$1
@@ -57,18 +57,26 @@ check flat_timing env FLAT_DIR=$out/flat scripts/flat_timing.sh
 wait
 
 # Summary, with a missing exit code taken as a failure
+passed=0
+failed=0
+blocking=0
+: > "$out/summary.txt"
 for key in "${keys[@]}"; do
-    result=PASS
-    if [ "$(cat "$out/$key.exit" 2>/dev/null)" != 0 ]; then
-        result=FAIL
-        if grep -q "^$key[[:space:]]" signoff/pending; then
-            result="FAIL (pending)"
-        fi
+    if [ "$(cat "$out/$key.exit" 2>/dev/null)" = 0 ]; then
+        status=PASS
+        passed=$((passed + 1))
+    elif grep -q "^$key[[:space:]]" signoff/pending; then
+        status="FAIL (pending)"
+        failed=$((failed + 1))
+    else
+        status=FAIL
+        failed=$((failed + 1))
+        blocking=$((blocking + 1))
     fi
-    printf '%-20s %-16s %s\n' "$key" "$result" "$(grep -v '^\s*$' "$out/$key.log" | tail -n 1)"
-done | tee "$out/summary.txt"
-echo "checks: $(grep -c '^\S* *PASS ' "$out/summary.txt") passed, $(grep -c ' FAIL' "$out/summary.txt") failed" \
-    | tee -a "$out/summary.txt"
-if grep -q ' FAIL  ' "$out/summary.txt"; then
+    printf '%-20s %-16s %s\n' "$key" "$status" "$(grep -v '^\s*$' "$out/$key.log" | tail -n 1)" \
+        | tee -a "$out/summary.txt"
+done
+echo "checks: $passed passed, $failed failed" | tee -a "$out/summary.txt"
+if [ $blocking -gt 0 ]; then
     exit 1
 fi
