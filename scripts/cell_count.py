@@ -22,7 +22,7 @@ count = int(cells[-1])
 kinds = {}
 for number, name in re.findall(r"^\s+(\d+)\s+(?:[\d.]+\s+)?([A-Za-z0-9_]+_ASAP7_75t_[A-Z]+|fakeram\w+|fmb_tile)$", text, re.M):
     kinds[name] = kinds.get(name, 0) + int(number)
-flops = sum(n for name, n in kinds.items() if re.match(r"(S?DF|DFF)", name))
+flops = sum(n for name, n in kinds.items() if re.match(r"S?DF", name))
 gates = sum(n for name, n in kinds.items() if name.startswith("ICG"))
 
 report = (f"design {args.design}\ncells {count}\narea_um2 {float(area[-1]):.1f}\n"

@@ -24,7 +24,8 @@ for corner in SS FF; do
     wait
 done
 
-# One line a run; a session that ends without its verdict line has failed
+# One line a run
+# A session that ends without its verdict line has failed.
 parasitics=""
 case "$TOP_SPEF $TILE_SPEF" in
     *estimate*) parasitics=" [parasitics estimated from placement]" ;;

@@ -8,7 +8,7 @@ proc setting {name default} {
 set corner $::env(CORNER)
 set mode $::env(MODE)
 set platform $::env(FLOW_HOME)/platforms/asap7
-set kit [setting KIT build/kit]
+set pdk_liberty [setting KIT build/kit]
 set top_netlist [setting TOP_NETLIST build/top/6_final.v]
 set tile_netlist [setting TILE_NETLIST build/tile/6_final.v]
 set top_spef [setting TOP_SPEF build/top/6_final.spef]
@@ -45,7 +45,7 @@ proc quiet {what script} {
 set libraries {}
 foreach vt {LVT SLVT} {
     foreach group {AO_%s_%s_nldm_211120 INVBUF_%s_%s_nldm_220122 OA_%s_%s_nldm_211120 SIMPLE_%s_%s_nldm_211120} {
-        lappend libraries $kit/asap7sc7p5t_[format $group $vt $corner].lib
+        lappend libraries $pdk_liberty/asap7sc7p5t_[format $group $vt $corner].lib
     }
     lappend libraries $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
 }
@@ -88,7 +88,7 @@ for {set index 0} {$index < $tiles} {incr index} {
     quiet "reading $tile_spef" { read_spef -path u_tile$index $tile_spef }
 }
 
-# Mode constraints; propagated clocks once the netlists carry their trees
+# Mode constraints and propagated clocks
 if {[setting CLOCK_TREE 1]} {
     set ::clock_tree_built 1
 }

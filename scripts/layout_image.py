@@ -1,5 +1,4 @@
-# Picture of a level, drawn by KLayout from the boxes of scripts/placement_boxes.tcl or
-# scripts/clock_boxes.tcl
+# Picture of a level from the boxes of placement_boxes.tcl or clock_boxes.tcl
 # klayout -b -r scripts/layout_image.py -rd boxes=FILE -rd png=FILE
 import pya
 

@@ -6,7 +6,6 @@ import sys
 from pathlib import Path
 
 
-
 def rtl_parameters(path=Path(__file__).resolve().parent.parent / "rtl" / "fmb_params.vh"):
     values = {}
     for name, expression in re.findall(r"localparam\s+integer\s+(\w+)\s*=\s*([^;]+);", path.read_text()):

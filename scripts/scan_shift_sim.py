@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Scan shift simulation of a routed netlist: a random pattern through every chain.
-
-ASAP7's scan flop has only QN, so a chain of n flops returns the pattern n cycles later,
-inverted when n is odd. Each chain must return it intact, and the chains together must
-hold every scan flop of the netlist, including those of the hardened blocks it instantiates.
-"""
+"""Scan shift simulation of a routed netlist"""
 import argparse
 import collections
 import pathlib
@@ -200,7 +195,8 @@ def main():
         fail(f"{len(out)} of {cycles} cycles simulated")
 
     # The output is read after each edge, so a chain of n flops gives out[t] = in[t - n + 1],
-    # inverted for odd n.
+    # inverted for odd n because the scan flop has only QN. The search stops 32 cycles short of
+    # the run, so that a length is accepted only on more than 32 matching bits and never by chance.
     failures = 0
     total = 0
     for chain in range(chains):

@@ -1,5 +1,4 @@
-# SLVT share of the cells of a level, at most 32%
-# Taps, fillers and decaps are not cells of the logic and are left out, as are macros.
+# SLVT share of the cells of a level
 set db_file [expr {[info exists ::env(VT_DB)] ? $::env(VT_DB) : "$::env(BUILD_DIR)/3_3_place.odb"}]
 set limit [expr {[info exists ::env(VT_LIMIT_PCT)] ? $::env(VT_LIMIT_PCT) : 32.0}]
 set report [expr {[info exists ::env(VT_REPORT)] ? $::env(VT_REPORT) : "$::env(BUILD_DIR)/3_4_vt_share.txt"}]
@@ -8,6 +7,7 @@ read_db $db_file
 set counts [dict create L 0 R 0 SL 0]
 foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
+    # Taps, fillers, decaps and macros are not cells of the logic.
     if {[$master isBlock] || ![string match CORE* [$master getType]]} continue
     if {[string match {*TAPCELL*} [$master getName]] || [regexp {^(FILLER|DECAP)} [$master getName]]} continue
     if {![regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> vt]} {

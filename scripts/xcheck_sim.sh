@@ -1,5 +1,5 @@
 #!/bin/bash
-# Four-state reset simulation of the top netlist with the tiles' own netlist and the kit's cell models
+# Four-state reset simulation of the top netlist with the tiles' own netlist and the PDK's cell models
 set -u
 cd "$(dirname "$0")/.."
 
@@ -7,7 +7,7 @@ top=${TOP_NETLIST:-build/top/6_final.v}
 tile=${TILE_NETLIST:-build/tile/6_final.v}
 work=${XCHECK_DIR:-build/xcheck}
 limit=${XCHECK_TIMEOUT:-900}
-kit=$FLOW_HOME/platforms/asap7/verilog/stdcell
+pdk_models=$FLOW_HOME/platforms/asap7/verilog/stdcell
 memories="tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v tb/models/fakeram7_256x32.v"
 
 fail() {
@@ -15,13 +15,13 @@ fail() {
     exit 1
 }
 
-for file in "$top" "$tile" tb/xcheck_tb.v $memories $kit/asap7sc7p5t_SEQ_RVT_TT_220101.v; do
+for file in "$top" "$tile" tb/xcheck_tb.v $memories $pdk_models/asap7sc7p5t_SEQ_RVT_TT_220101.v; do
     [ -r "$file" ] || fail "missing $file"
 done
 mkdir -p "$work"
 
 # Cell models
-# The kit models RVT cells only. Each LVT or SLVT cell gets a copy of its RVT twin under its own
+# The PDK models RVT cells only. Each LVT or SLVT cell gets a copy of its RVT twin under its own
 # name, and a cell with a model of the project's own (the clock gate) takes that instead.
 # Flops switch 100 ps after the edge, so that flops deeper in the zero-delay clock tree still
 # take the value from before it.
@@ -31,7 +31,7 @@ missing=""
 {
     echo '`timescale 1ns/10ps'
     awk '/^primitive/ {skip = seen[$2]++} /^primitive/, /^endprimitive/ {if (!skip) print}' \
-        $kit/asap7sc7p5t_SEQ_RVT_TT_220101.v
+        $pdk_models/asap7sc7p5t_SEQ_RVT_TT_220101.v
     for cell in $(grep -ohE '^\s*\w+_ASAP7_75t_S?L\b' "$top" "$tile" | sort -u); do
         if [ -r tb/models/$cell.v ]; then
             extra="$extra tb/models/$cell.v"
@@ -39,7 +39,7 @@ missing=""
         fi
         twin=${cell%_*}_R
         text=$(awk -v name=$twin '$1 == "module" && $2 == name {on = 1} on {print} on && /^endmodule/ {exit}' \
-            $kit/asap7sc7p5t_*_RVT_TT_*.v)
+            $pdk_models/asap7sc7p5t_*_RVT_TT_*.v)
         if [ -z "$text" ]; then
             missing="$missing $cell"
             continue
