@@ -8,7 +8,7 @@ proc setting {name default} {
 set corner $::env(CORNER)
 set mode $::env(MODE)
 set platform $::env(FLOW_HOME)/platforms/asap7
-set pdk_liberty [setting KIT build/kit]
+set pdk_liberty [setting LIBERTY_DIR build/liberty]
 set top_netlist [setting TOP_NETLIST build/top/6_final.v]
 set tile_netlist [setting TILE_NETLIST build/tile/6_final.v]
 set top_spef [setting TOP_SPEF build/top/6_final.spef]
