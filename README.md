@@ -34,6 +34,15 @@ where the release build read -0.3 ps and -3.1 ps. Both builds printed the
 same repair lines up to that gate (runs/release-1.0-repeat-01.rst). This is
 open until a release build closes it.
 
+The flow after release 1.0 repairs at global route on the database that the
+gate reads (runs/grt-repeat-01.rst). A clean `make signoff THREADS=8` of that
+flow (commit 6b37b49) on the AMD machine passed every timing, layout and deck
+check at both levels, top setup +9.2 ps and hold +7.1 ps, with the own checks
+10 of 10. Only the tile's `record` item failed, on 2.2% shorter wires, and so
+the top's `levels` item (runs/flow-repeat-02.rst). Release 1.0.1, a recorded
+build of the current commit, has not been run yet. Release 1.0 is built from
+its own commit with `git checkout 1588692` and `make signoff THREADS=8`.
+
 The figures in the table come from the release build unless a row names
 another run. The release build's netlists, SPEF and hand-off views of both
 levels are identical to those of the earlier clean build (clean-build-01),
@@ -128,13 +137,12 @@ Open:
   24.0 ps with the builder's (runs/clean-build-01.rst).
 - The top's functional SDC keeps one exception, the setup of `scan_in`,
   whose structure `scripts/check_scan_ports.tcl` proves on each level.
-- A style read of the flow, constraint and check scripts left thirty findings
-  (runs/style-read-01.rst). Among them, `flow/eco2.tcl` repeats the first
-  round's legalising and rerouting steps, `flow/top/clock.tcl` repeats the
-  tile's clock procedures, the legalising stage still times the setup of
-  `scan_en` in its report, and two clock procedures give up or fall back
-  without a message. Every flow and constraint file is a stage input, so
-  these wait until their stages are next rebuilt.
+- The findings of the style read (runs/style-read-01.rst) are mended, and
+  each part was compared with `cmp` up to the tree stage
+  (runs/flow-repeat-02.rst). The top's later stages were not rerun with the
+  mended scripts.
+- Some tile stage gives a different result at 4 threads than at 8, so a
+  release build keeps `THREADS=8` (runs/flow-repeat-02.rst).
 
 ## Requirements
 
