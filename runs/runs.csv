@@ -39,3 +39,6 @@ release-1.0,fmb_top,EXP_PES 13,5_1_grt,-0.3,-0.3,-3.1,0,,,,
 release-1.0,fmb_top,EXP_PES 13,signoff,8.6,0.0,5.0,0,0,3643.1,,1.25
 release-1.0-repeat-01,fmb_tile,EXP_PES 13,signoff,41.4,,9.2,,,3539.8,,
 release-1.0-repeat-01,fmb_top,EXP_PES 13,5_1_grt,5.7,,-17.0,,,,,
+flow-repeat-02,fmb_tile,EXP_PES 13,signoff,44.1,,8.3,,,3536.2,61.9,
+flow-repeat-02,fmb_top,EXP_PES 13,5_1_grt,0.3,,0.1,,,,,
+flow-repeat-02,fmb_top,EXP_PES 13,signoff,9.2,,7.1,,,3661.3,,
