@@ -26,6 +26,17 @@ proc read_libraries {corner} {
     }
 }
 
+# Row site of the PDK's standard cells
+proc row_site {} {
+    foreach library [[ord::get_db] getLibs] {
+        set site [$library findSite $::site]
+        if {$site ne "NULL"} {
+            return $site
+        }
+    }
+    error "no site $::site in the LEF"
+}
+
 # Design of a stage
 proc load_design {input} {
     if {[file extension $input] eq ".v"} {

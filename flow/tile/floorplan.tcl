@@ -1,15 +1,7 @@
 # Tile outline, 58% utilization and twice as tall as wide
 set block [ord::get_db_block]
 set db [ord::get_db]
-foreach library [$db getLibs] {
-    set row_site [$library findSite $::site]
-    if {$row_site ne "NULL"} {
-        break
-    }
-}
-if {$row_site eq "NULL"} {
-    error "no site $::site in the LEF"
-}
+set row_site [row_site]
 set row_height [ord::dbu_to_microns [$row_site getHeight]]
 set site_width [ord::dbu_to_microns [$row_site getWidth]]
 

@@ -6,12 +6,7 @@ source [file join [file dirname [info script]] straps.tcl]
 set block [ord::get_db_block]
 set db [ord::get_db]
 set tech [$db getTech]
-foreach library [$db getLibs] {
-    set row_site [$library findSite $::site]
-    if {$row_site ne "NULL"} {
-        break
-    }
-}
+set row_site [row_site]
 set row_height [ord::dbu_to_microns [$row_site getHeight]]
 set site_width [ord::dbu_to_microns [$row_site getWidth]]
 
