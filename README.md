@@ -141,8 +141,16 @@ Open:
   each part was compared with `cmp` up to the tree stage
   (runs/flow-repeat-02.rst). The top's later stages were not rerun with the
   mended scripts.
-- Some tile stage gives a different result at 4 threads than at 8, so a
-  release build keeps `THREADS=8` (runs/flow-repeat-02.rst).
+- The cause of the moved gate is found (runs/grt-repeat-02.rst): release
+  1.0's tree stage ends with `optimize_mirroring`, which mirrored two hold
+  buffers in one run and not in another on the same machine, and the old
+  global-route stage turned all 13,600 mirrored cells back and rerouted most
+  of the top, which moved the gate's hold from -3.1 to -17.0 ps. Neither
+  stage depends on the thread count there. The current flow mirrors at the
+  start of the global-route stage, on a freshly read database, where its
+  tree and global-route stages repeated byte for byte at 8 and 4 threads and
+  its tile gave the same outputs at 4 threads as at 8. The top's whole flow
+  was not run at 4 threads, so a release build keeps `THREADS=8`.
 
 ## Requirements
 
