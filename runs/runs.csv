@@ -42,3 +42,8 @@ release-1.0-repeat-01,fmb_top,EXP_PES 13,5_1_grt,5.7,,-17.0,,,,,
 flow-repeat-02,fmb_tile,EXP_PES 13,signoff,44.1,,8.3,,,3536.2,61.9,
 flow-repeat-02,fmb_top,EXP_PES 13,5_1_grt,0.3,,0.1,,,,,
 flow-repeat-02,fmb_top,EXP_PES 13,signoff,9.2,,7.1,,,3661.3,,
+grt-repeat-02,fmb_top,EXP_PES 13,5_1_grt release 1.0 mirroring 13585,5.7,,-17.0,,,,,
+grt-repeat-02,fmb_top,EXP_PES 13,5_1_grt release 1.0 mirroring 13583,-0.3,,-3.1,,,,,
+release-1.0.1,fmb_tile,EXP_PES 13,signoff,44.1,,8.3,,0,3536.2,61.9,0.24
+release-1.0.1,fmb_top,EXP_PES 13,5_1_grt,0.3,,0.1,,,,,
+release-1.0.1,fmb_top,EXP_PES 13,signoff,9.2,,7.1,,0,3661.3,,0.73
