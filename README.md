@@ -14,143 +14,148 @@ design, and the interface (`doc/interface.rst`) lists every port.
 
 <img src="runs/fmb_top_routed.png" width="260" alt="routed top: eight tiles beside the SRAM spine">
 
-## Release 1.0
+## Release 1.0.1
 
-This is release 1.0 of the engine. Its figures come from one uninterrupted
-`make signoff THREADS=8` in a fresh clone of commit afe5c22 with an empty
-build folder, which took 5 h 33 min (runs/release-1.0.rst). Both levels give
-`SIGNOFF PASS`, the tile with 27 checks and the top with 29, and both
-levels' figures lie within the recorded ones of runs/signoff.csv. The
-project's own checks (`make checks`) pass, 10 of 10. The commits after
-afe5c22 change only documents, run records and the estimate rows of
-`signoff/pending`.
+This is release 1.0.1 of the engine, commit 50c8072. Its figures come from
+one uninterrupted `make signoff THREADS=8 SIGNOFF_ARGS=--record` in a fresh
+clone of that commit with an empty build folder, on an AMD EPYC machine
+(family 25, model 1, 15 cores), which took 2 h 26 min
+(runs/release-1.0.1.rst). Both levels give `SIGNOFF PASS`, the tile with 27
+checks and the top with 29, with the locked limits compared, and the run
+wrote its figures to runs/signoff.csv. The project's own checks (`make
+checks`) pass, 10 of 10. The commits after 50c8072 change only documents, run
+records, the recorded figures and the layout pictures.
 
-Release 1.0 does not repeat on every machine of its kind. A clean `make
-signoff THREADS=8` of commit 1588692 on a second machine (AMD EPYC, family 25
-model 1, without AVX-512; the release was built on an Intel Xeon, family 6
-model 85) gave the tile's sign-off exactly, but stopped at the gate of the
-top's global-route stage with setup +5.7 ps at SS and hold -17.0 ps at FF,
-where the release build read -0.3 ps and -3.1 ps. Both builds printed the
-same repair lines up to that gate (runs/release-1.0-repeat-01.rst). This is
-open until a release build closes it.
+Release 1.0.1 changes the flow, not the design. The RTL, testbench, SDCs,
+floorplans and limits are those of release 1.0.
 
-The flow after release 1.0 repairs at global route on the database that the
-gate reads (runs/grt-repeat-01.rst). A clean `make signoff THREADS=8` of that
-flow (commit 6b37b49) on the AMD machine passed every timing, layout and deck
-check at both levels, top setup +9.2 ps and hold +7.1 ps, with the own checks
-10 of 10. Only the tile's `record` item failed, on 2.2% shorter wires, and so
-the top's `levels` item (runs/flow-repeat-02.rst). Release 1.0.1, a recorded
-build of the current commit, has not been run yet. Release 1.0 is built from
-its own commit with `git checkout 1588692` and `make signoff THREADS=8`.
+- A clean build of release 1.0 stopped at the top's global-route gate on
+  an AMD machine, with hold at -17.0 ps at FF where the release build had
+  read -3.1 ps (runs/release-1.0-repeat-01.rst). The cause is the tree
+  stage's last step, `optimize_mirroring`, which mirrored two hold buffers
+  in one run and not in the next on the same machine. The old global-route
+  stage then turned all 13,600 mirrored cells back and rerouted most of the
+  top, which turned those two orientations into 14 ps of hold
+  (runs/grt-repeat-02.rst). No step depends on the thread count.
+- The mirroring now runs at the start of the global-route stage, on a freshly
+  read database, where it repeats. The stage legalises only the cells that its
+  repair added or resized and repairs again, in up to three passes, until the
+  database that its gate reads is met (runs/grt-repeat-01.rst). From both of
+  release 1.0's tree databases it reaches the same global-routed database,
+  with 5.5 ps of setup and 0.5 ps of hold to spare at its gate's reading. In the release build the
+  gate read +0.3 ps of setup and +0.1 ps of hold, 15 ps inside its hold
+  limit.
+- A hold round after the second ECO round repairs hold on routed parasitics
+  where it misses, and the last swap keeps cells with little hold slack.
+- The flow scripts were mended after a read for style. Each edit was
+  compared with `cmp` on the stage databases (runs/flow-repeat-02.rst).
+
+The tile's wires are 2.2% shorter than in release 1.0, because routed cells
+keep their mirrored orientation. The top's registers come 37 ps later after
+routing than in release 1.0 (534.7 ps against 497.5 ps at SS), with the same
+estimate at the tree stage. Every clock and port figure stays inside its
+limit, and the integration notes give the new arrivals.
+
+Release 1.0 is commit 1588692. It is built from its own commit with `git
+checkout 1588692` and `make signoff THREADS=8`, and its figures are in
+runs/release-1.0.rst. That build depends on the run, as above, so it may
+stop at the top's global-route gate.
 
 The figures in the table come from the release build unless a row names
-another run. The release build's netlists, SPEF and hand-off views of both
-levels are identical to those of the earlier clean build (clean-build-01),
-so the figures measured there on the routed databases still hold.
+another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, sustained workload | at least 95% of peak MACs | 97.18% (93,379 cycles) | testbench `+test=workload` in the top's sign-off, runs/release-1.0.rst |
-| Testbench, bit-exact against the model | every run | 9 of 9 runs pass, on RTL and on both levels' netlists (gatesim) | runs/top-signoff-02.rst, passing again in runs/release-1.0.rst |
-| Mutants, coverage | 26 of 30 mutants caught, and 14 of 20 in control logic, with 90% of lines and branches | pass, with 100% of lines and 99.65% of branches at the top | runs/top-signoff-02.rst, passing again in runs/release-1.0.rst |
-| Tile size | 26,000 cells estimated | 26,538 at synthesis, EXP_PES 13 | runs/release-1.0.rst |
-| Tile setup at SS / hold at FF, routed | met | +41.4 ps / +9.2 ps, both modes | runs/release-1.0.rst |
-| Tile detailed route, DRC, LVS | no violation | 0, clean, clean | runs/release-1.0.rst |
-| Tile SLVT share | at most 32% | 0.24% routed | runs/release-1.0.rst |
-| Tile utilization | 58% at start | 57.9% start, 62.5% routed | runs/tile-route-01.rst, runs/clean-build-01.rst |
+| Throughput, sustained workload | at least 95% of peak MACs | 97.18% (93,379 cycles) | testbench `+test=workload` in the top's sign-off, runs/release-1.0.1.rst |
+| Testbench, bit-exact against the model | every run | 9 of 9 runs pass, on RTL and on both levels' netlists (gatesim) | runs/release-1.0.1.rst |
+| Mutants, coverage | 26 of 30 mutants caught, and 14 of 20 in control logic, with 90% of lines and branches | 30 of 30 and 20 of 20 at the top, with 100% of lines and 99.65% of branches; tile 29 of 30 and 16 of 20, 100% and 96.9% | runs/release-1.0.1.rst |
+| Tile size | 26,000 cells estimated | 26,538 at synthesis, EXP_PES 13 | runs/release-1.0.1.rst |
+| Tile setup at SS / hold at FF, routed | met | +44.1 ps / +8.3 ps, both modes | runs/release-1.0.1.rst |
+| Tile detailed route, DRC, LVS | no violation | 0, clean, clean | runs/release-1.0.1.rst |
+| Tile SLVT share | at most 32% | 0.24% routed | runs/release-1.0.1.rst |
+| Tile utilization | 58% at start | 57.9% start, 61.9% routed | runs/tile-route-01.rst, runs/release-1.0.1.rst |
 | Tile clock, own tree | shallower than the builder's | 144.4 ps mean insertion at SS routed (190.7 ps with the builder's), 37.5 ps skew, 110 buffers | runs/tile-cts-02.rst, runs/clean-build-01.rst |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, figures within those recorded in runs/signoff.csv, power 7.71 mW at TT, IR drop 0.39% | runs/release-1.0.rst |
-| Top size | 15,000 cells estimated | 21,603 at synthesis | runs/release-1.0.rst |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, power 7.70 mW at TT, IR drop 0.39% | runs/release-1.0.1.rst |
+| Top size | 15,000 cells estimated | 21,603 at synthesis | runs/release-1.0.1.rst |
 | Top setup at SS, placed | WNS no worse than -45 ps | +21.3 ps | runs/top-place-05.rst |
-| Top setup at SS / hold at FF, routed | met | +8.6 ps / +5.0 ps, both modes | runs/release-1.0.rst |
-| Top slew | at most 320 ps on nets, 60 ps at clock pins | all nets within (306.4 ps worst at SS), and 42.4 ps at the worst clock pin at TT | runs/release-1.0.rst |
-| Top port registers' skew | at most 44.45 ps | 20.6 ps at SS | runs/release-1.0.rst |
-| Top detailed route | no violation | 0, after both ECO rounds | runs/release-1.0.rst |
-| Top global route | no overflow | no overflow | runs/release-1.0.rst |
+| Top setup at SS / hold at FF, routed | met | +9.2 ps / +7.1 ps, both modes | runs/release-1.0.1.rst |
+| Top slew | at most 320 ps on nets, 60 ps at clock pins | all nets within (301.6 ps worst at SS), and 51.3 ps at the worst clock pin at TT | runs/release-1.0.1.rst |
+| Top port registers' skew | at most 44.45 ps | 26.0 ps at SS | runs/release-1.0.1.rst |
+| Top detailed route | no violation | 0, after both ECO rounds | runs/release-1.0.1.rst |
+| Top global route | no overflow | no overflow | runs/release-1.0.1.rst |
 | Top own region | 54% at start | 54.3% start | runs/top-place-05.rst, `make checks` |
-| Top SLVT share | at most 32% | 1.25% routed | runs/release-1.0.rst |
-| Top clock, designed trunk | tiles' registers within about 20 ps of the top's mean, no root delay chain | tiles -9.1 to +9.6 ps at SS and -33.8 to -21.2 ps at FF, spread of the top's registers 70.4 ps at SS (156.5 ps with the builder's tree), 0 root delay buffers (13 with the builder's tree), 3,423 hold buffers, clock power 3.02 mW at SS | `make clock-report` in runs/release-1.0.rst, runs/top-cts-01.rst |
-| Static IR drop | 3% per rail (1% tile, 2% top) | tile 0.39%, top 0.671% VDD and 0.694% VSS, with workload activity and the estimated SRAM power | runs/release-1.0.rst |
-| Top DRC and LVS | clean | clean (258 rules), 7 of 7 | runs/release-1.0.rst |
-| Top power | no target | 129.3 mW at TT on the workload, of which the tiles 61.6 mW (SRAMs estimated) | runs/release-1.0.rst |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, figures within those recorded in runs/signoff.csv | runs/release-1.0.rst |
-| Flat timing across the levels | met | func SS +8.6 ps, func FF +5.0 ps, shift SS +1,798.7 ps, shift FF +5.0 ps, with the budgets counted from the top's own registers | `scripts/flat_timing.sh`, runs/release-1.0.rst |
-| Scan shift, scan ports, four-state reset | pass | pass at both levels (18 chains and 23,335 flops at the top) | `make checks`, runs/release-1.0.rst |
+| Top SLVT share | at most 32% | 0.73% routed | runs/release-1.0.1.rst |
+| Top clock, designed trunk | tiles' registers within about 20 ps of the top's mean, no root delay chain | tiles -17.6 to +10.5 ps at SS and -42.8 to -20.7 ps at FF, spread of the top's registers 83.0 ps at SS (156.5 ps with the builder's tree), 0 root delay buffers (13 with the builder's tree), 3,498 hold buffers, clock power 2.81 mW at SS | `make clock-report` in runs/release-1.0.1.rst, runs/top-cts-01.rst |
+| Static IR drop | 3% per rail (1% tile, 2% top) | tile 0.39%, top 0.670% VDD and 0.693% VSS, with workload activity and the estimated SRAM power | runs/release-1.0.1.rst |
+| Top DRC and LVS | clean | clean (258 rules), 7 of 7 | runs/release-1.0.1.rst |
+| Top power | no target | 129.1 mW at TT on the workload (SRAMs estimated) | runs/release-1.0.1.rst |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | runs/release-1.0.1.rst |
+| Flat timing across the levels | met | func SS +9.2 ps, func FF +7.1 ps, shift SS +1,796.1 ps, shift FF +7.1 ps, with the budgets counted from the top's own registers | `scripts/flat_timing.sh`, runs/release-1.0.1.rst |
+| Scan shift, scan ports, four-state reset | pass | pass at both levels (18 chains and 23,335 flops at the top) | `make checks`, runs/release-1.0.1.rst |
 
 The RTL is frozen at commit cc71cbf, and no report since the freeze has
 called for an RTL change.
 
-Closed in release 1.0:
+Closed in release 1.0.1:
 
 - Both levels by `signoff`, with the testbench bit-exact on the RTL and on
   both levels' netlists, coverage, mutants, equivalence, crossings, timing
   at every corner on extracted parasitics in both modes, slew, port budgets
-  and skew, placement, routing, the power grid, static IR drop, DRC and LVS
-  (runs/release-1.0.rst).
+  and skew, placement, routing, the power grid, static IR drop, DRC, LVS
+  and the locked limits (runs/release-1.0.1.rst).
 - The project's own checks: flat timing across both levels, scan shift
   through every chain, the four-state reset, scan ports, floorplan (pin
   sides, macro orientation, routing layers) and SLVT share
-  (runs/release-1.0.rst). Each was seen to fail once, on a bad input
+  (runs/release-1.0.1.rst). Each was seen to fail once, on a bad input
   or, for flat timing, on an earlier build (runs/flow-checks.rst,
   runs/views-check-01.rst, runs/tile-scan-shift-01.rst,
-  runs/top-signoff-02.rst).
+  runs/top-signoff-02.rst, runs/flow-repeat-02.rst).
+- The cause of release 1.0's stop on a second machine, and a global-route
+  stage that repeats: the tree and global-route stages gave identical
+  databases at 8 and at 4 threads, and the tile gave the same outputs at
+  4 threads as at 8 (runs/grt-repeat-02.rst).
 - The top's designed clock trunk, with the tiles on its splits and the top's
   registers, gates and SRAMs balanced to the tiles' registers (specification,
   section Clocking), and the tile's own four-cell tree.
 - The hand-off views of both levels (GDS, LEF, Liberty and SPEF at SS, TT and
   FF, netlists, SDCs), each Liberty checked against its level's routed timing
-  and each LEF's pin order against the integration notes on the clean build
-  (runs/views-check-02.rst). The release build rebuilt them with `make
-  views` inside `make signoff`. The integration notes are in
+  and each LEF's pin order against the integration notes, rebuilt by `make
+  views` inside the release build. The integration notes are in
   `doc/integration.rst`.
 
 Open:
 
-- A clean build of release 1.0 on a second machine stopped at the top's
-  global-route gate (hold -17.0 ps at FF), after the same repair lines as
-  the release build (runs/release-1.0-repeat-01.rst).
+- The release was built on one processor only. The Intel machine that built
+  release 1.0 was not available, so release 1.0.1 has not been rebuilt on a
+  machine of another processor.
+- The top's routed clock is 37 ps later at SS than release 1.0's, with the
+  same estimate at the tree stage. Where routing adds the delay is not yet
+  found.
+- The top's whole flow was not run at 4 threads, so a release build keeps
+  `THREADS=8`.
 - Estimates, listed in `signoff/pending`. The SRAMs are counted at 2.0, 1.2
   and 0.8 mW each, because the SRAM views of the PDK are abstract, so the
-  top's power (129.3 mW at TT) and its static IR drop (0.671% VDD, 0.694%
+  top's power (129.1 mW at TT) and its static IR drop (0.670% VDD, 0.693%
   VSS) are estimates. The SRAMs have a typical view only, which stands in at
   SS and FF with a derate, so the slack of every path into or out of an SRAM
   is an estimate as well (`doc/integration.rst`, section What was not
   checked).
 - Because the first ECO round times its new buffers without their input
-  wires, its hold repair behind new clock buffers falls about 30 ps short at
-  FF. The second round mends what is left on routed parasitics. The cause
-  lies in the tree stage, after which the gated branches of the broadcast and
-  the readout have slow clock pins once routed (runs/top-eco-03.rst).
+  wires, its hold figure falls short once they are routed (by 11 ps at FF in
+  the release build, 31 ps in release 1.0). The second round and the hold
+  round mend what is left on routed parasitics (runs/top-eco-03.rst).
 - The second round gives all slow sinks of one net a single buffer at their
-  centre. This cost 11.7 ps of setup on one readout path, which the second
-  swap then recovered (runs/top-eco-03.rst).
-- The second round starts only on hold at FF, setup at SS, slew or slow
-  clock pins. A hold miss at SS or TT alone would pass it by, although its
-  hold repair covers SS once it runs. The slew pass of the last swap has no
-  hold guard and may swap a flop, which the setup passes do not.
-- At FF the tiles' registers come 21 to 34 ps before the top's mean, since
+  centre. In release 1.0 this cost 11.7 ps of setup on one readout path,
+  which the second swap then recovered (runs/top-eco-03.rst).
+- At FF the tiles' registers come 21 to 43 ps before the top's mean, since
   the balance is made at SS (design review C1). Hold at the tile ports is
-  met with 38.5 ps to spare.
+  met at sign-off.
 - The northern SRAMs reach their registers' arrival only through five or six
   BUFx12 stages in series, because no register tree runs beside them.
 - The tile's own tree spreads its registers over 37.5 ps at SS against
   24.0 ps with the builder's (runs/clean-build-01.rst).
 - The top's functional SDC keeps one exception, the setup of `scan_in`,
   whose structure `scripts/check_scan_ports.tcl` proves on each level.
-- The findings of the style read (runs/style-read-01.rst) are mended, and
-  each part was compared with `cmp` up to the tree stage
-  (runs/flow-repeat-02.rst). The top's later stages were not rerun with the
-  mended scripts.
-- The cause of the moved gate is found (runs/grt-repeat-02.rst): release
-  1.0's tree stage ends with `optimize_mirroring`, which mirrored two hold
-  buffers in one run and not in another on the same machine, and the old
-  global-route stage turned all 13,600 mirrored cells back and rerouted most
-  of the top, which moved the gate's hold from -3.1 to -17.0 ps. Neither
-  stage depends on the thread count there. The current flow mirrors at the
-  start of the global-route stage, on a freshly read database, where its
-  tree and global-route stages repeated byte for byte at 8 and 4 threads and
-  its tile gave the same outputs at 4 threads as at 8. The top's whole flow
-  was not run at 4 threads, so a release build keeps `THREADS=8`.
 
 ## Requirements
 
@@ -179,8 +184,8 @@ which takes each level to GDS and its views and runs `signoff run` on it, each
 in a folder under `build/signoff/` with its log beside it. The tile's sign-off
 runs while the top is built, and the top's while the clock report and the
 project's own checks run (`scripts/run_checks.sh`, summary in
-`build/checks/summary.txt`). It took 5 h 33 min on 8 threads
-(runs/release-1.0.rst). A release build adds `SIGNOFF_ARGS=--record`, which
+`build/checks/summary.txt`). It took 2 h 26 min on 8 threads
+(runs/release-1.0.1.rst). A release build adds `SIGNOFF_ARGS=--record`, which
 both `signoff run` calls receive, so that its figures become the recorded
 ones in `runs/signoff.csv`. Other targets take `LEVEL=tile` or `LEVEL=top` and
 `THREADS=8`:
