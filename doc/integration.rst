@@ -7,8 +7,8 @@ them. Each engine is one ASAP7 hard macro, ``fmb_top``, with one clock,
 stand on both sides of a spine of SRAMs (see the specification, section
 Floorplan). Its streams on the south edge connect it to the NPU scratchpad,
 which abuts that edge. Each figure below names the run that measured it.
-Release 1.0 was built from commit afe5c22 in one run of ``make signoff``
-(runs/release-1.0.rst).
+Release 1.0.1 was built from commit 50c8072 in one run of ``make signoff``
+(runs/release-1.0.1.rst).
 
 Views
 -----
@@ -69,7 +69,7 @@ procedures, the same options can name such a register directly.
 Outline and orientation
 -----------------------
 
-The engine measures 169.182 x 470.34 um (79,573 um2, release-1.0) with
+The engine measures 169.182 x 470.34 um (79,573 um2, release-1.0.1) with
 its origin at the lower left. It is placed in R0, with the streams on the
 south edge against the scratchpad and clock, reset, scan and status on the
 west edge near the south corner. MY keeps the streams on the south edge but
@@ -173,8 +173,8 @@ Slots     Pins                         y (um)
 Clock
 -----
 
-``clk`` is the only clock. Its pin loads the NPU's tree with 13.8 fF at SS
-(14.3 fF at FF). Inside, the engine's own tree reaches the top's registers,
+``clk`` is the only clock. Its pin loads the NPU's tree with 13.3 fF at SS
+(13.7 fF at FF). Inside, the engine's own tree reaches the top's registers,
 the SRAMs and the eight tiles' clock pins, and each tile's tree continues to
 its registers (see the specification, section Clocking). The Liberty's clock
 arcs give the earliest and latest clock edge after the pin. The mean arrival
@@ -185,19 +185,19 @@ interface specification, section Port timing).
 Corner  Earliest sink (ps)    Latest register (ps)  Registers' mean,      Registers' mean, as
                                                     ideal edge (ps)       signed off (ps)
 ======  ====================  ====================  ====================  ======================
-SS      307.5                 525.8                 474.3                 497.5
-TT      251.2                 422.7                 376.5                 389.9
-FF      218.0                 363.4                 319.8                 328.4
+SS      335.2                 569.1                 510.6                 534.7
+TT      278.3                 457.3                 412.9                 426.9
+FF      244.5                 392.3                 355.7                 364.7
 ======  ====================  ====================  ====================  ======================
 
 The first two columns are the Liberty's clock arcs, and the third is the
 mean from the routed top's timing without derates and with an ideal edge at
-``clk`` (views-check-02). The earliest sink is a tile's clock pin, which the
+``clk`` (``make views`` in release-1.0.1). The earliest sink is a tile's clock pin, which the
 Liberty counts without the tile's own insertion. The last column comes from
 the final report of the release build, where sign-off drives ``clk`` with a
-BUFx4, and there the top's registers span 468.8 to 539.2 ps at SS (70.4 ps).
-Each tile's registers lie within 9.6 ps of that mean at SS and 21 to 34 ps
-before it at FF (``make clock-report LEVEL=top``, release-1.0).
+BUFx4, and there the top's registers span 497.9 to 580.8 ps at SS (83.0 ps).
+Each tile's registers lie within 17.6 ps of that mean at SS and 21 to 43 ps
+before it at FF (``make clock-report LEVEL=top``, release-1.0.1).
 
 The NPU's tree must clock the scratchpad's registers together with the
 engine's own registers. It must therefore bring ``clk`` to the engine's pin
@@ -222,23 +222,23 @@ Sign-off drives each input with a BUFx4 and loads each output with 10 fF,
 with the uncertainties of the specification (section Clocking). The views
 are timed without the driving cell. With these budgets and the SDC's 5% OCV,
 the worst port paths of the routed top had these slacks in the views' own
-timing (views-check-02):
+timing (``make views`` in release-1.0.1):
 
-=============  ======  ================  ==========
-Path           Corner  Port              Slack (ps)
-=============  ======  ================  ==========
-input setup    SS      ``out_ready``     54.1
-input hold     FF      ``out_ready``     1.9
-output setup   SS      ``stat_error``    309.9
-output hold    FF      ``out_data[94]``  66.8
-=============  ======  ================  ==========
+=============  ======  =================  ==========
+Path           Corner  Port               Slack (ps)
+=============  ======  =================  ==========
+input setup    SS      ``act_valid``      17.2
+input hold     FF      ``wgt_data[104]``  8.8
+output setup   SS      ``stat_error``     283.3
+output hold    FF      ``out_data[95]``   64.5
+=============  ======  =================  ==========
 
-The registers on the port paths lie within 20.6 ps of the mean at SS
-(limit 44.45 ps, release-1.0).
+The registers on the port paths lie within 26.0 ps of the mean at SS
+(limit 44.45 ps, release-1.0.1).
 
 The Liberty keeps only the latest clock-to-output arrival for each edge. The
-earliest arrival at an output can be up to 23.0 ps sooner at SS (17.0 ps at
-TT, 13.7 ps at FF, on ``out_data[94]``). A hold check on the engine's
+earliest arrival at an output can be up to 25.8 ps sooner at SS (19.8 ps at
+TT on ``out_data[107]``, 16.4 ps at FF on ``out_data[95]``). A hold check on the engine's
 outputs against its Liberty is therefore optimistic by that much.
 
 Reset
@@ -267,7 +267,7 @@ The chains shift one bit a cycle in mode ``shift`` (see the specification,
 section Modes), and a full load takes 1,408 cycles. Both modes meet setup at
 SS and hold at FF at both levels in their sign-off, and a simulation of the
 routed netlists shifts a pattern through all 18 chains and 23,335 flops
-intact (``make checks``, release-1.0).
+intact (``make checks``, release-1.0.1).
 
 Power
 -----
@@ -293,11 +293,11 @@ y - 4 and y + 4 um. The grid stage writes these 532 points to
 =================================  ===========================  ===============
 Figure                             Value                        Run
 =================================  ===========================  ===============
-static IR drop, top (limit 2%)     0.671% VDD, 0.694% VSS,      release-1.0
+static IR drop, top (limit 2%)     0.670% VDD, 0.693% VSS,      release-1.0.1
                                    an estimate
-static IR drop, tile (limit 1%)    0.39%                        release-1.0
-power at TT on the workload        129.3 mW, an estimate        release-1.0
-of which the eight tiles           61.6 mW (7.71 mW each)       release-1.0
+static IR drop, tile (limit 1%)    0.39%                        release-1.0.1
+power at TT on the workload        129.1 mW, an estimate        release-1.0.1
+of which the eight tiles           61.6 mW (7.70 mW each)       release-1.0.1
 =================================  ===========================  ===============
 
 The drop limits are those of the specification (section Power). The activity
@@ -321,7 +321,7 @@ Throughput
 On the sustained workload (see the specification, section Layer shapes) the
 engine ran at 97.18% of its peak expansion MACs, in 93,379 cycles, against the
 95% target of the specification (section Throughput). The figure comes from the
-testbench's ``+test=workload`` run in the bench check of release-1.0. The
+testbench's ``+test=workload`` run in the bench check of release-1.0.1. The
 weight stream sets the pace, as the specification's estimate shows.
 
 What was not checked
@@ -334,16 +334,17 @@ What was not checked
   only. The shift mode is timed in each level's sign-off.
 - The SRAMs' timing at SS and FF. Their typical view stands in at every
   corner (see Views), so the slack of every path into or out of an SRAM is
-  an estimate. The top's worst setup path (+8.6 ps at SS, release-1.0)
-  runs inside the readout and touches no SRAM.
+  an estimate. The top's worst setup path (+9.2 ps at SS, release-1.0.1)
+  ends at the clock gate of the weight stream's skid buffer and touches no
+  SRAM.
 - The SRAMs' layout. Their GDS cells are empty, so DRC and LVS of the engine
   cover everything but the SRAMs themselves.
 - Dynamic IR drop. Only the static drop was analysed.
 - Timing across both levels at once is a project check
   (``scripts/flat_timing.sh``), not part of sign-off. In the release build it
   passes in both modes with the budgets counted from the top's own
-  registers, as the Liberty views count them, with setup +8.6 ps at SS and
-  hold +5.0 ps at FF (release-1.0).
+  registers, as the Liberty views count them, with setup +9.2 ps at SS and
+  hold +7.1 ps at FF (release-1.0.1).
 - Antennas. The PDK has no antenna rules.
 - The LEF against the GDS. No tool compares them, and no flow above the
   engine has read its LEF yet.
