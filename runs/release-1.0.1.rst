@@ -89,8 +89,37 @@ global-route stage now keeps the mirrored cells in their orientation. The
 top's registers come 37 ps later after routing than in release 1.0, although
 the tree stage estimated the same mean (468.8 ps against 469.5 ps at SS on
 placement parasitics). The tiles still lie within 20 ps of the mean at SS,
-and the port registers within 26.0 ps (limit 44.45 ps). Where routing adds
-that delay was not found in this record.
+and the port registers within 26.0 ps (limit 44.45 ps). The delay lies in
+the routes of the top's clock trunk (below).
+
+Routed clock
+------------
+
+The top's clock was traced stage by stage at SS on the tree database, with
+its M5 wire estimate, and on the routed and extracted database. The
+registers' mean late arrival grew by 69.2 ps. Of that, 61.9 ps lies in the
+wires of the designed trunk, 16.1 ps in its buffers, which see slower input
+slews, and -8.9 ps in the port's drive. The group roots, the trees below
+them and the leaf nets moved by about 2 ps each.
+
+======================  =============  ==========  ==========================
+Trunk net               Length (um),   Resistance  Routed layers (um)
+                        box / routed
+======================  =============  ==========  ==========================
+``clock_trunk_1_clk``   80 / 116       3.36 kOhm   M3 26, M4 37, M5 54
+``clock_trunk_2_clk``   80 / 114       2.22 kOhm   M5 80, M6 31, M4 4
+``clock_centre_clk``    225 / 289      4.76 kOhm   M7 130, M5 95, M6 63
+``clock_south_clk``     134 / 160      3.42 kOhm   M7 64, M5 55, M4 37
+======================  =============  ==========  ==========================
+
+The trunk runs straight up the SRAM spine in the estimate, but its routes
+step east by up to 17 um and change layer many times, and the wire from the
+first trunk buffer to the second alone adds 20.3 ps. The global-route
+stage's timing already read the later arrival, so the detours come from
+global routing. Why the router took them here and not in release 1.0, whose
+routed databases are gone, was not found. The flow gives the clock nets layers M4
+to M7 and sets no non-default rule or priority for them. Why 26 um of the
+first trunk net run on M3 was not checked.
 
 Stage times
 -----------
@@ -170,4 +199,5 @@ Not run or not judged
   normal run, which is what ran.
 - A rebuild on a machine of another processor. The Intel machine that built
   release 1.0 was not available.
-- Where the routed clock of the top gains its 37 ps over release 1.0.
+- Why global routing detours the top's clock trunk, and a fix for it. The
+  FF corner and the falling edge of the clock were not traced.

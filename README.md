@@ -129,8 +129,9 @@ Open:
   release 1.0 was not available, so release 1.0.1 has not been rebuilt on a
   machine of another processor.
 - The top's routed clock is 37 ps later at SS than release 1.0's, with the
-  same estimate at the tree stage. Where routing adds the delay is not yet
-  found.
+  same estimate at the tree stage. The delay lies in detours of the clock
+  trunk's routes, which global routing already takes, but why it takes them
+  is not yet found (runs/release-1.0.1.rst).
 - The top's whole flow was not run at 4 threads, so a release build keeps
   `THREADS=8`.
 - Estimates, listed in `signoff/pending`. The SRAMs are counted at 2.0, 1.2
