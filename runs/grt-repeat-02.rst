@@ -148,12 +148,14 @@ led release 1.0 to -17.0 and to -3.1 ps of hold now lead to the same routed
 database. Their first pass read -14.6 ps of setup after rerouting and the
 second pass repaired it, as the passes are meant to.
 
-The current tile at 4 threads (``make LEVEL=tile THREADS=4 final views`` in a
-fresh clone of 50c8072) gave the release 1.0.1 build's tile at 8 threads in
-every output: every database to ``4_1_cts.odb`` byte for byte, the DEF of
-``5_1_grt.odb`` and of ``6_final``, the final netlist, reports, LEF, Liberty
-at SS, TT and FF, and the SPEF but for its date line; the GDS differs only in
-504 bytes of time stamps.
+The current flow at 4 threads (``make LEVEL=tile THREADS=4 final views``
+and then ``make LEVEL=top THREADS=4 final views`` in a fresh clone of
+50c8072) gave the release 1.0.1 build's outputs at both levels: every
+database to ``4_1_cts.odb`` byte for byte, the DEF of every later stage's
+database, the final netlists, reports, LEF and Liberty at SS, TT and FF, and
+the SPEF but for its date line. The GDS files differ only in their time
+stamps (504 bytes at the tile, 840 at the top). The top's flow took 2 h
+44 min at 4 threads, against 1 h 42 min at 8 in the release build.
 
 No step was made to run at one thread, since no step here depended on the
 thread count; the fix costs no time. The current global-route stage took
@@ -163,6 +165,5 @@ release 1.0's stage from its own.
 Not run
 -------
 
-- The top's whole flow at 4 threads.
 - The Intel machine was not available, so nothing here ran on it.
 - The installed OpenROAD's own source of ``optimize_mirroring`` was not read.

@@ -112,8 +112,8 @@ Closed in release 1.0.1:
   runs/top-signoff-02.rst, runs/flow-repeat-02.rst).
 - The cause of release 1.0's stop on a second machine, and a global-route
   stage that repeats: the tree and global-route stages gave identical
-  databases at 8 and at 4 threads, and the tile gave the same outputs at
-  4 threads as at 8 (runs/grt-repeat-02.rst).
+  databases at 8 and at 4 threads, and the whole flow at 4 threads gave the
+  release build's outputs at both levels (runs/grt-repeat-02.rst).
 - The top's designed clock trunk, with the tiles on its splits and the top's
   registers, gates and SRAMs balanced to the tiles' registers (specification,
   section Clocking), and the tile's own four-cell tree.
@@ -132,8 +132,6 @@ Open:
   same estimate at the tree stage. The delay lies in detours of the clock
   trunk's routes, which global routing already takes, but why it takes them
   is not yet found (runs/release-1.0.1.rst).
-- The top's whole flow was not run at 4 threads, so a release build keeps
-  `THREADS=8`.
 - Estimates, listed in `signoff/pending`. The SRAMs are counted at 2.0, 1.2
   and 0.8 mW each, because the SRAM views of the PDK are abstract, so the
   top's power (129.1 mW at TT) and its static IR drop (0.670% VDD, 0.693%
