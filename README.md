@@ -24,7 +24,8 @@ clone of that commit with an empty build folder, on an AMD EPYC machine
 checks and the top with 29, with the locked limits compared, and the run
 wrote its figures to runs/signoff.csv. The project's own checks (`make
 checks`) pass, 10 of 10. The commits after 50c8072 change only documents, run
-records, the recorded figures and the layout pictures.
+records, the recorded figures, the layout pictures and the reasons in
+`signoff/pending`.
 
 Release 1.0.1 changes the flow, not the design. The RTL, testbench, SDCs,
 floorplans and limits are those of release 1.0.
@@ -42,9 +43,9 @@ floorplans and limits are those of release 1.0.
   repair added or resized and repairs again, in up to three passes, until the
   database that its gate reads is met (runs/grt-repeat-01.rst). From both of
   release 1.0's tree databases it reaches the same global-routed database,
-  with 5.5 ps of setup and 0.5 ps of hold to spare at its gate's reading. In the release build the
-  gate read +0.3 ps of setup and +0.1 ps of hold, 15 ps inside its hold
-  limit.
+  with 5.5 ps of setup and 0.5 ps of hold to spare at its gate. In the
+  release build the gate read +0.3 ps of setup and +0.1 ps of hold, 15 ps
+  inside its hold limit.
 - A hold round after the second ECO round repairs hold on routed parasitics
   where it misses, and the last swap keeps cells with little hold slack.
 - The flow scripts were mended after a read for style. Each edit was
@@ -53,8 +54,9 @@ floorplans and limits are those of release 1.0.
 The tile's wires are 2.2% shorter than in release 1.0, because routed cells
 keep their mirrored orientation. The top's registers come 37 ps later after
 routing than in release 1.0 (534.7 ps against 497.5 ps at SS), with the same
-estimate at the tree stage. Every clock and port figure stays inside its
-limit, and the integration notes give the new arrivals.
+estimate at the tree stage, because the routes of the clock trunk take
+detours (runs/release-1.0.1.rst). Every clock and port figure stays inside
+its limit, and the integration notes give the new arrivals.
 
 Release 1.0 is commit 1588692. It is built from its own commit with `git
 checkout 1588692` and `make signoff THREADS=8`, and its figures are in
