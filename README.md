@@ -24,8 +24,9 @@ clone of that commit with an empty build folder, on an AMD EPYC machine
 checks and the top with 29, with the locked limits compared, and the run
 wrote its figures to runs/signoff.csv. The project's own checks (`make
 checks`) pass, 10 of 10. The commits after 50c8072 change only documents, run
-records, the recorded figures, the layout pictures and the reasons in
-`signoff/pending`.
+records, the recorded figures and the layout pictures, and they empty
+`signoff/pending`, whose two rows named estimates under which no check
+fails. The estimates are listed below.
 
 Release 1.0.1 changes the flow, not the design. The RTL, testbench, SDCs,
 floorplans and limits are those of release 1.0.
@@ -134,7 +135,7 @@ Open:
   same estimate at the tree stage. The delay lies in detours of the clock
   trunk's routes, which global routing already takes, but why it takes them
   is not yet found (runs/release-1.0.1.rst).
-- Estimates, listed in `signoff/pending`. The SRAMs are counted at 2.0, 1.2
+- Estimates, under which no check fails. The SRAMs are counted at 2.0, 1.2
   and 0.8 mW each, because the SRAM views of the PDK are abstract, so the
   top's power (129.1 mW at TT) and its static IR drop (0.670% VDD, 0.693%
   VSS) are estimates. The SRAMs have a typical view only, which stands in at
