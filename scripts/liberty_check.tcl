@@ -119,7 +119,39 @@ proc ps {seconds} {
     return [expr {$seconds * 1e12}]
 }
 
+# Internal clock latency of the macros below the level: the clock tree paths of each macro
+# Liberty that has them, by master and pin (rise, in ps). A macro without them has none.
+proc macro_clock_trees {} {
+    set trees {}
+    foreach lib $::env(MACRO_LIBS) {
+        set path [string map [list _SS.lib _$::corner.lib] $lib]
+        set handle [open $path]
+        set text [read $handle]
+        close $handle
+        if {![string match *clock_tree_path* $text]} continue
+        if {![regexp {time_unit\s*:\s*"1ps"} $text]} {
+            fail "$path: its time unit is not 1ps"
+        }
+        if {![regexp {\ycell\s*\(\s*"?(\w+)"?\s*\)} $text -> cell]} {
+            fail "$path: no cell"
+        }
+        set arcs [read_arcs $path $cell]
+        foreach key [dict keys $arcs] {
+            lassign $key pin type
+            if {$type in {min_clock_tree_path max_clock_tree_path}} {
+                dict set trees $cell $pin $type [table_value $arcs $pin $type cell_rise]
+            }
+        }
+    }
+    return $trees
+}
+set clock_trees [macro_clock_trees]
+
 # Clock at every sink, the macros' clock pins too, and the mean of the level's own registers
+# write_timing_model's clock tree paths are the arrival at the sink whose whole latency is the
+# least (the most): its arrival plus the internal latency that a macro's Liberty gives its clock
+# pin. get_property gives arrivals in the Liberty's unit, ps. A tile's clock pin can therefore
+# have the earliest arrival without the least latency.
 proc clock_figures {} {
     set earliest {}
     set latest {}
@@ -127,11 +159,26 @@ proc clock_figures {} {
         set early [get_property $pin arrival_min_rise]
         set late [get_property $pin arrival_max_rise]
         if {$early eq "" || $late eq ""} continue
-        if {$earliest eq "" || $early < [lindex $earliest 0]} {
-            set earliest [list $early [get_full_name $pin]]
+        set master [get_property [get_cells -of_objects $pin] ref_name]
+        set port [get_property $pin lib_pin_name]
+        set inner_early 0.0
+        set inner_late 0.0
+        if {[dict exists $::clock_trees $master $port]} {
+            foreach type {min_clock_tree_path max_clock_tree_path} {
+                if {![dict exists $::clock_trees $master $port $type]} {
+                    fail "$master/$port has a clock tree path without $type"
+                }
+            }
+            set inner_early [expr {[dict get $::clock_trees $master $port min_clock_tree_path]}]
+            set inner_late [expr {[dict get $::clock_trees $master $port max_clock_tree_path]}]
         }
-        if {$latest eq "" || $late > [lindex $latest 0]} {
-            set latest [list $late [get_full_name $pin]]
+        set early_latency [expr {$early + $inner_early}]
+        set late_latency [expr {$late + $inner_late}]
+        if {$earliest eq "" || $early_latency < [lindex $earliest 2]} {
+            set earliest [list $early [get_full_name $pin] $early_latency]
+        }
+        if {$latest eq "" || $late_latency > [lindex $latest 2]} {
+            set latest [list $late [get_full_name $pin] $late_latency]
         }
     }
     if {$earliest eq ""} {
@@ -213,8 +260,9 @@ proc row {check port edge liberty nominal derated slack end {judged 1}} {
 }
 
 foreach {name type} {earliest min_clock_tree_path latest max_clock_tree_path} {
-    lassign [dict get $nominal $name] time pin
-    row "clock $name" clk rise [table_value $arcs clk $type cell_rise] $time [lindex [dict get $derated $name] 0] - $pin
+    lassign [dict get $nominal $name] time pin latency
+    row "clock $name" clk rise [table_value $arcs clk $type cell_rise] $time [lindex [dict get $derated $name] 0] - \
+        [format "%s, latency %.2f" $pin $latency]
 }
 lappend rows [format "%-13s %-14s %-4s %9s %9.2f %8s %9.2f %8s %-4s %s" \
     "clock mean" clk rise - [dict get $nominal mean] - [dict get $derated mean] - info "the level's own registers"]
