@@ -182,3 +182,12 @@ What did not run or was not met
   1,749), the top's spread (52.5 ps against 40 ps), the tiles at FF (21.6 ps
   against 20 ps), the northern SRAMs' stages (three and four) and the ECO
   rounds. Each has a row in signoff/pending.
+
+After this record
+-----------------
+
+The Liberty check, not the view, was wrong: ``write_timing_model`` writes
+the arrival at the sink of least whole latency, a tile's own clock tree path
+included, and at TT a tile's pin is earliest without being least. Mended in
+commit 8d76c6a, the check passes the top's three views of this build
+(runs/liberty-check-02.rst).

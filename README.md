@@ -20,7 +20,11 @@ Main carries the changes for release 1.1, which is not released yet. Its
 first build, a fresh clone of commit ae6eec9 with an empty build folder,
 signed off the tile and took the top through every flow stage, then stopped
 at the project's own Liberty check of the top's TT view
-(runs/release-1.1-build-01.rst). Release 1.0.1 therefore stays the released
+(runs/release-1.1-build-01.rst). The check was at fault: it compared the
+Liberty's clock tree path with the earliest clock arrival, where
+`write_timing_model` writes the arrival at the sink of least latency, a
+tile's own clock tree path included. Mended in commit 8d76c6a, it passes the
+top's three views of build 01 (runs/liberty-check-02.rst). Release 1.0.1 therefore stays the released
 engine, and the table further down gives its figures. It is built with `git
 checkout 50c8072` and `make signoff THREADS=8`, and release 1.0 likewise from
 commit 1588692.
@@ -63,8 +67,7 @@ on the build folder after `make signoff` had stopped. It passed every design
 check and failed only `record`, which compares with release 1.0.1's
 recorded power, cell area and wire length, all now lower. The aims for
 power, cell area and the tile's hold buffers are met. Open for release 1.1,
-each with a row in signoff/pending: the top's TT and FF Liberty views give a
-wrong earliest clock sink, so `make views` stops; the aims for the top's
+each with a row in signoff/pending: the aims for the top's
 hold buffers, its register spread, the tiles at FF, the northern SRAMs'
 stages and a single ECO round are not met yet.
 
