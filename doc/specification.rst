@@ -632,6 +632,16 @@ margin. With BUFx2 the 1.0.1 top carried 3,070 hold buffers after the tree
 stage. With the delay cells, on the 1.1 placement, it carries 1,763 in
 180 um2 (runs/top-cts-03.rst). The margins are unchanged.
 
+The scan chains are stitched by location after global placement and
+reordered once the tree is built, so that the flops of each clock leaf
+follow one another. Two flops on one leaf net share their whole clock path,
+so their hop sees no skew and no OCV: on build 01 of release 1.1, 2 of the
+top's 984 hops within a leaf carried a hold buffer, against 1,192 of its
+1,829 hops between leaves (7 of 887 against 695 of 1,676 in the tile). Each
+chain keeps its flops, its ports and its length. Its leaves come in the
+order of their flops' mean place in the stitched chain, and a leaf's flops
+in their stitched order.
+
 Reset
 -----
 
