@@ -195,13 +195,13 @@ $(BUILD)/3_4_report.txt: $(HASH)/report.sha $(FAST_LIBS)
 # Clock tree, with setup and hold repair against it
 LATE := $(COMMON) flow/corners.tcl flow/clock_procs.tcl
 
-$(HASH)/cts.sha: FORCE $(BUILD)/3_3_place.odb flow/cts.tcl $(LATE) $(call hook,clock)
+$(HASH)/cts.sha: FORCE $(BUILD)/3_3_place.odb flow/cts.tcl flow/scan_chains.tcl $(LATE) $(call hook,clock)
 	$(call hash_recipe,,$(SETTINGS))
 $(BUILD)/4_1_cts.odb: $(HASH)/cts.sha $(PLACE_LIBS) $(FAST_LIBS)
 	$(call openroad_stage,cts)
 
 # Global and detailed routing
-$(HASH)/grt.sha: FORCE $(BUILD)/4_1_cts.odb flow/grt.tcl flow/eco_procs.tcl $(LATE)
+$(HASH)/grt.sha: FORCE $(BUILD)/4_1_cts.odb flow/grt.tcl flow/scan_chains.tcl flow/eco_procs.tcl $(LATE)
 	$(call hash_recipe,,$(SETTINGS))
 $(BUILD)/5_1_grt.odb: $(HASH)/grt.sha
 	$(call openroad_stage,grt)

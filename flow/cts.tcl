@@ -26,6 +26,10 @@ report_clock_skew
 report_macro_clocks
 puts "clock tree: mean arrival [format %.1f [mean_clock_arrival clk SS]] ps at SS, [format %.1f [mean_clock_arrival clk FF]] ps at FF"
 
+source flow/scan_chains.tcl
+restitch_by_clock_leaf
+estimate_parasitics -placement
+
 # Port budgets now count from the registers' mean arrival, so the SDC is read again.
 set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)

@@ -10,6 +10,10 @@ relax_scan_enable
 set_dont_use $::env(DONT_USE)
 set_layers
 
+# Buffers that the tree stage's reordering of the scan chains left without a load
+source flow/scan_chains.tcl
+remove_unloaded_buffers
+
 # Cell mirroring
 # Mirroring runs first in a freshly read session, where it repeats. At the end of the tree stage
 # it mirrored a different hold buffer or two in each build.
@@ -34,9 +38,13 @@ report_worst_slack -min
 # around it the router's edge usage underflowed (GRT-0228). The top repairs hold with no margin,
 # since every hold buffer reroutes its nets and a 10 ps margin had not finished after 20 minutes.
 set hold_margin [expr {$::level eq "top" ? 0 : 10}]
+# The top's slew margin is 30%: on build 01 of release 1.1 the routed slew of its BUFx2 nets
+# into four tiles' ports came 19 to 30% above this stage's estimate (264 to 289 ps against 322
+# to 352 ps, over the limit of 320 ps), and the first ECO round had 30 such misses to mend.
+set slew_margin [expr {$::level eq "top" ? 30 : 10}]
 set max_utilization [repair_utilization]
 set placed [placed_masters]
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin $slew_margin -cap_margin 10
 for {set pass 1} {$pass <= 3} {incr pass} {
     repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization $max_utilization
     repair_hold -hold_margin $hold_margin -max_utilization $max_utilization

@@ -86,3 +86,177 @@ proc stitch_scan_chains {} {
         puts "scan chain $chain: [llength $order] flops"
     }
 }
+
+# Chains reordered by clock leaf, once the tree is built
+# A shift hop between two flops on one leaf net needs no hold buffer: on build 01 of release
+# 1.1, 2 of the top's 984 such hops had one, against 1,192 of its 1,829 hops between leaves
+# (and 7 of 887 against 695 of 1,676 in the tile). Each chain keeps its flops and its ends.
+# Its flops are taken leaf by leaf, the leaves in the order of their flops' mean place in the
+# stitched chain, and the flops of one leaf in their stitched order.
+proc scan_chain_order {scan_in} {
+    set order {}
+    set net [$scan_in getNet]
+    while {$net ne "NULL"} {
+        set next ""
+        set frontier [list $net]
+        set seen {}
+        # The next scan input lies on the net or behind buffers that it drives.
+        while {[llength $frontier] && $next eq ""} {
+            set current [lindex $frontier 0]
+            set frontier [lrange $frontier 1 end]
+            foreach iterm [$current getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+                    set next $inst
+                    break
+                }
+                if {[regexp {^(BUF|HB)} $master] && [[$iterm getMTerm] getName] eq "A"} {
+                    set output [[$inst findITerm Y] getNet]
+                    if {$output ne "NULL" && [lsearch -exact $seen [$output getName]] < 0} {
+                        lappend seen [$output getName]
+                        lappend frontier $output
+                    }
+                }
+            }
+        }
+        if {$next eq ""} break
+        if {[lsearch -exact $order $next] >= 0} {
+            error "scan chain from [$scan_in getName] loops at [$next getName]"
+        }
+        lappend order $next
+        set net [[$next findITerm QN] getNet]
+    }
+    return $order
+}
+
+# The chain's end: the scan_out port, or at the top the gate that holds the port low outside shift
+# (flow/top/stitch.tcl). It lies on the last flop's QN net or behind buffers that the net drives.
+proc scan_chain_end {block chain} {
+    set gate [$block findInst "scan_out_gate_$chain"]
+    if {$gate ne "NULL"} {
+        return [$gate findITerm A]
+    }
+    return [$block findBTerm "scan_out\[$chain\]"]
+}
+
+# Whether a net reaches the chain's end directly or through buffers
+proc reaches_end {net end depth} {
+    if {$net eq [$end getNet]} {
+        return 1
+    }
+    if {$depth == 0} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        set cell [$iterm getInst]
+        if {![$iterm isOutputSignal] && [regexp {^(BUF|HB)} [[$cell getMaster] getName]]
+                && [reaches_end [[$cell findITerm Y] getNet] $end [expr {$depth - 1}]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# The input on the last flop's QN net that leads to the chain's end: the end itself, or the
+# first buffer on the way, which the reordered chain keeps
+proc scan_chain_tail {inst end} {
+    set net [[$inst findITerm QN] getNet]
+    if {$net eq [$end getNet]} {
+        return $end
+    }
+    foreach iterm [$net getITerms] {
+        set cell [$iterm getInst]
+        if {![$iterm isOutputSignal] && [regexp {^(BUF|HB)} [[$cell getMaster] getName]]
+                && [reaches_end [[$cell findITerm Y] getNet] $end 8]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc restitch_by_clock_leaf {} {
+    set block [ord::get_db_block]
+    set hops_between 0
+    set hops_before 0
+    foreach bterm [$block getBTerms] {
+        if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> chain]} continue
+        set order [scan_chain_order $bterm]
+        set end [scan_chain_end $block $chain]
+        # A chain that runs through a hardened tile holds no flop of this level.
+        if {![llength $order]} {
+            continue
+        }
+        set tail [scan_chain_tail [lindex $order end] $end]
+        if {$tail eq ""} {
+            error "scan chain $chain does not end at its port or gate"
+        }
+        set leaves {}
+        set index 0
+        foreach inst $order {
+            set leaf [[[$inst findITerm CLK] getNet] getName]
+            dict lappend leaves $leaf $index
+            incr index
+        }
+        set previous ""
+        foreach inst $order {
+            set leaf [[[$inst findITerm CLK] getNet] getName]
+            if {$previous ne "" && $leaf ne $previous} {
+                incr hops_before
+            }
+            set previous $leaf
+        }
+        set keyed {}
+        dict for {leaf indices} $leaves {
+            lappend keyed [list [expr {[tcl::mathop::+ {*}$indices] / double([llength $indices])}] $indices]
+        }
+        set new_order {}
+        foreach item [lsort -real -index 0 $keyed] {
+            foreach index [lindex $item 1] {
+                lappend new_order [lindex $order $index]
+            }
+        }
+        set hops_between [expr {$hops_between + [dict size $leaves] - 1}]
+
+        # From the first flop's scan input net, which keeps the port's buffers, flop to flop from
+        # QN, to the tail
+        set net [[[lindex $order 0] findITerm SI] getNet]
+        foreach inst $new_order {
+            set si [$inst findITerm SI]
+            $si disconnect
+            $si connect $net
+            set net [[$inst findITerm QN] getNet]
+        }
+        $tail disconnect
+        $tail connect $net
+    }
+    puts "scan chains reordered by clock leaf: $hops_before hops between leaves before, $hops_between after"
+}
+
+# Buffers that drive no pin and no port, and their nets
+# The reordering leaves the buffers that served only the old hops without a load. Deleted in the
+# session that built the tree, they crashed repair_design there (a signal 11 in
+# dbNetwork::net), so the next stage, in a session of its own, deletes them.
+proc remove_unloaded_buffers {} {
+    set block [ord::get_db_block]
+    set removed 0
+    set again 1
+    while {$again} {
+        set again 0
+        foreach inst [$block getInsts] {
+            set master [$inst getMaster]
+            if {![regexp {^(BUF|HB)} [$master getName]]} continue
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]] > 0)} continue
+            set output_name [expr {$output eq "NULL" ? "" : [$output getName]}]
+            delete_instance [get_cells [$inst getName]]
+            if {$output_name ne ""} {
+                delete_net [get_nets $output_name]
+            }
+            incr removed
+            set again 1
+        }
+    }
+    puts "buffers without a load removed: $removed"
+}
