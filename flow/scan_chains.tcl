@@ -234,7 +234,7 @@ proc restitch_by_clock_leaf {} {
     puts "scan chains reordered by clock leaf: $hops_before hops between leaves before, $hops_between after"
 }
 
-# Buffers that drive no pin and no port, and their nets
+# Signal buffers that drive no pin and no port, and their nets
 # The reordering leaves the buffers that served only the old hops without a load. Deleted in the
 # session that built the tree, they crashed repair_design there (a signal 11 in
 # dbNetwork::net), so the next stage, in a session of its own, deletes them.
@@ -247,6 +247,9 @@ proc remove_unloaded_buffers {} {
         foreach inst [$block getInsts] {
             set master [$inst getMaster]
             if {![regexp {^(BUF|HB)} [$master getName]]} continue
+            # The tree builder's dummy loads (clkload*) balance the clock on purpose.
+            set input [[$inst findITerm A] getNet]
+            if {[string match clkload* [$inst getName]] || ($input ne "NULL" && [$input getSigType] eq "CLOCK")} continue
             set output [[$inst findITerm Y] getNet]
             if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]] > 0)} continue
             set output_name [expr {$output eq "NULL" ? "" : [$output getName]}]
