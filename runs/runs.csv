@@ -54,3 +54,7 @@ top-cts-03,fmb_top,EXP_PES 13,4_1_cts,9.9,0.0,6.5,,,,,
 top-cts-03,fmb_top,EXP_PES 13,5_1_grt,5.3,0.0,0.6,0,,,,
 release-1.1-build-01,fmb_tile,EXP_PES 13,signoff,41.9,0.0,9.5,,0,3527.4,61.7,0.31
 release-1.1-build-01,fmb_top,EXP_PES 13,6_final,19.3,0.0,8.6,0,0,,,0.34
+top-cts-04,fmb_top,EXP_PES 13,4_1_cts,1.8,,4.5,,,,,
+top-cts-04,fmb_top,EXP_PES 13,5_1_grt,10.7,0.0,4.0,0,,,,
+top-cts-04,fmb_tile,EXP_PES 13,4_1_cts,11.2,,10.1,,,,,
+top-cts-04,fmb_tile,EXP_PES 13,5_1_grt,4.0,0.0,10.3,0,,,,
