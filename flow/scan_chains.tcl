@@ -141,39 +141,57 @@ proc scan_chain_end {block chain} {
     return [$block findBTerm "scan_out\[$chain\]"]
 }
 
-# Whether a net reaches the chain's end directly or through buffers
-proc reaches_end {net end depth} {
+# The buffers' inputs on the way from a net to the chain's end, in order: an empty list where
+# the net reaches the end itself, "none" where no way of at most depth buffers does
+proc path_to_end {net end depth} {
     if {$net eq [$end getNet]} {
-        return 1
+        return {}
     }
     if {$depth == 0} {
-        return 0
+        return none
     }
     foreach iterm [$net getITerms] {
         set cell [$iterm getInst]
-        if {![$iterm isOutputSignal] && [regexp {^(BUF|HB)} [[$cell getMaster] getName]]
-                && [reaches_end [[$cell findITerm Y] getNet] $end [expr {$depth - 1}]]} {
-            return 1
+        if {![$iterm isOutputSignal] && [regexp {^(BUF|HB)} [[$cell getMaster] getName]]} {
+            set rest [path_to_end [[$cell findITerm Y] getNet] $end [expr {$depth - 1}]]
+            if {$rest ne "none"} {
+                return [linsert $rest 0 $iterm]
+            }
         }
     }
-    return 0
+    return none
 }
 
-# The input on the last flop's QN net that leads to the chain's end: the end itself, or the
-# first buffer on the way, which the reordered chain keeps
-proc scan_chain_tail {inst end} {
-    set net [[$inst findITerm QN] getNet]
-    if {$net eq [$end getNet]} {
-        return $end
-    }
+# The pins that a net feeds: its input pins and its ports
+proc net_sinks {net} {
+    set count [llength [$net getBTerms]]
     foreach iterm [$net getITerms] {
-        set cell [$iterm getInst]
-        if {![$iterm isOutputSignal] && [regexp {^(BUF|HB)} [[$cell getMaster] getName]]
-                && [reaches_end [[$cell findITerm Y] getNet] $end 8]} {
-            return $iterm
+        if {![$iterm isOutputSignal]} {
+            incr count
         }
     }
-    return ""
+    return $count
+}
+
+# The input that the reordered chain's last QN net takes over from the old last flop: the
+# chain's end, or the first buffer on the way to it from which every buffer drives the way
+# alone. A buffer that also feeds logic stays on its old net, since moving it would move
+# that logic's input to another flop (build 04 of release 1.1: the top's first buffer
+# behind one chain's last flop also fed the scale table's write data).
+proc scan_chain_tail {inst end} {
+    set path [path_to_end [[$inst findITerm QN] getNet] $end 8]
+    if {$path eq "none"} {
+        return ""
+    }
+    set tail $end
+    for {set index [expr {[llength $path] - 1}]} {$index >= 0} {incr index -1} {
+        set buffer [lindex $path $index]
+        if {[net_sinks [[[$buffer getInst] findITerm Y] getNet]] != 1} {
+            break
+        }
+        set tail $buffer
+    }
+    return $tail
 }
 
 proc restitch_by_clock_leaf {} {
