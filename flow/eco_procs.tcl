@@ -1,15 +1,19 @@
 # Procedures of the repair, ECO and swap stages
 
 # A routed stage's database with its extracted parasitics at SS and FF, under the functional SDC
+# The parasitics come before the SDC, as in sign-off's sessions: the SDC's port budgets take the
+# register nearest the mean arrival as they find it when read, and read before the parasitics
+# the top's flow took one 32 ps earlier than sign-off's (build 04 of release 1.1: setup at SS
+# +10.0 ps in the flow, -19.9 ps at sign-off, on out_ready into an output slot's gate).
 proc load_routed {name} {
     load_design_corners $::build_dir/$name.odb {SS FF}
+    foreach corner {SS FF} {
+        read_spef -corner $corner $::build_dir/$name.spef
+    }
     set ::clock_tree_built 1
     read_constraints $::env(FUNC_SDC)
     free_scan_enable
     relax_scan_enable
-    foreach corner {SS FF} {
-        read_spef -corner $corner $::build_dir/$name.spef
-    }
 }
 
 # Register clock pins whose slew at SS is over the limit, worst first

@@ -2,9 +2,11 @@
 source flow/common.tcl
 source flow/clock_procs.tcl
 load_design $::build_dir/6_final.odb
+# The parasitics come before the SDC, whose port budgets take the register nearest the mean
+# arrival as they find it (flow/eco_procs.tcl, load_routed).
+read_spef $::build_dir/6_final.spef
 set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)
-read_spef $::build_dir/6_final.spef
 
 # Cells and utilization
 set block [ord::get_db_block]
