@@ -24,7 +24,14 @@ at the project's own Liberty check of the top's TT view
 Liberty's clock tree path with the earliest clock arrival, where
 `write_timing_model` writes the arrival at the sink of least latency, a
 tile's own clock tree path included. Mended in commit 8d76c6a, it passes the
-top's three views of build 01 (runs/liberty-check-02.rst). Release 1.0.1 therefore stays the released
+top's three views of build 01 (runs/liberty-check-02.rst). Build 04, a fresh
+clone of commit 7ba821c, signed off the tile, and the top's sign-off failed
+on two faults of the flow (runs/release-1.1-build-04.rst): the scan
+reordering had moved a buffer that also fed the scale table's write data to
+another flop, and the flow's sessions read the SDC before the parasitics, so
+their port budgets referred to another register than sign-off's and read
++10.0 ps of setup where sign-off read -19.9 ps. Both are mended in commits
+71c4167 and 222300d. Release 1.0.1 therefore stays the released
 engine, and the table further down gives its figures. It is built with `git
 checkout 50c8072` and `make signoff THREADS=8`, and release 1.0 likewise from
 commit 1588692.
