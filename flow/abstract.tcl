@@ -8,15 +8,13 @@ file mkdir $views
 # write_timing_model would count the clock port's driver into every arc, so the SDC is read
 # without its driving cells.
 set ::abstract_views 1
-# The parasitics come before the SDC, whose port budgets take the register nearest the mean
-# arrival as they find it (flow/eco_procs.tcl, load_routed).
 if {$source eq "6_final"} {
+    set ::clock_tree_built 1
+    read_constraints $::env(FUNC_SDC)
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
     write_spef $views/${::design}_$::corner.spef
     read_spef $views/${::design}_$::corner.spef
-    set ::clock_tree_built 1
-    read_constraints $::env(FUNC_SDC)
 } else {
     read_constraints $::env(FUNC_SDC)
     estimate_parasitics -placement

@@ -104,6 +104,9 @@ set arcs [read_arcs $liberty $::design]
 
 # Routed level, the SDC as the views read it
 load_design $::build_dir/6_final.odb
+set ::clock_tree_built 1
+set ::abstract_views 1
+read_constraints $::env(FUNC_SDC)
 sta::redirect_string_begin
 read_spef $spef
 set messages [sta::redirect_string_end]
@@ -111,10 +114,6 @@ if {[regexp {Warning|Error} $messages]} {
     puts $messages
     fail "$spef does not match the database"
 }
-# The parasitics come before the SDC, as the views read them (flow/abstract.tcl).
-set ::clock_tree_built 1
-set ::abstract_views 1
-read_constraints $::env(FUNC_SDC)
 
 proc ps {seconds} {
     return [expr {$seconds * 1e12}]
