@@ -31,7 +31,13 @@ reordering had moved a buffer that also fed the scale table's write data to
 another flop, and the flow's sessions read the SDC before the parasitics, so
 their port budgets referred to another register than sign-off's and read
 +10.0 ps of setup where sign-off read -19.9 ps. Both are mended in commits
-71c4167 and 222300d. Release 1.0.1 therefore stays the released
+71c4167 and 222300d. Build 05 of commit 222300d stopped at the tile's
+Liberty check, because the views had been given the new reading order too;
+commit f52b4f5 returns them to the old one. A validation run of f52b4f5 on
+build 05's folder (not a clean build) passed sign-off's equivalence, slack
+and gate-level items on the top at +13.9 ps of setup at SS and +10.1 ps of
+hold at FF, the flow's own figures (runs/release-1.1-build-05.rst). No
+release build of main has run yet. Release 1.0.1 therefore stays the released
 engine, and the table further down gives its figures. It is built with `git
 checkout 50c8072` and `make signoff THREADS=8`, and release 1.0 likewise from
 commit 1588692.
@@ -69,14 +75,19 @@ with `make power-groups` (runs/power-hold-01.rst) and of its clock trunk
 | tiles against the top's mean, FF | -42.8 to -20.7 ps | -21.6 to -15.1 ps | `make clock-report LEVEL=top` on build 01 |
 | top routed mean against the estimate | +65.9 ps | -14.9 ps | `make clock-report LEVEL=top` on build 01 |
 
-The top's figures come from `signoff run signoff/fmb_top.toml`, run by hand
-on the build folder after `make signoff` had stopped. It passed every design
-check and failed only `record`, which compares with release 1.0.1's
-recorded power, cell area and wire length, all now lower. The aims for
-power, cell area and the tile's hold buffers are met. Open for release 1.1,
-each with a row in signoff/pending: the aims for the top's
-hold buffers, its register spread, the tiles at FF, the northern SRAMs'
-stages and a single ECO round are not met yet.
+The top's figures of build 01 come from `signoff run signoff/fmb_top.toml`,
+run by hand on the build folder after `make signoff` had stopped. It passed
+every design check and failed only `record`, which compares with release
+1.0.1's recorded power, cell area and wire length, all now lower. Build 04
+(runs/release-1.1-build-04.rst) signed off the tile at 7.631 mW, 3,457.7 um2
+and 285 hold buffers, with the registers' mean at 140.8 ps and their spread
+at 25.6 ps; its top's flow ended with 1,178 hold buffers and a spread of 65.0
+ps at SS, and its sign-off failed on the two faults named above. Open for
+release 1.1, each with a row in signoff/pending: the release build itself,
+and the aims for the top's hold buffers (not yet judged by a release
+sign-off), its register spread, the tiles at FF, the tile's spread, the top's
+routed mean against its estimate, the northern SRAMs' stages and a single
+ECO round.
 
 ## Release 1.0.1
 
