@@ -149,3 +149,12 @@ to this build's under ``cmp``, and its SPEF differs only in the date line;
 the ``.odb`` files from global route on differ in bytes. The top's 4-thread
 flow was stopped in its second ECO round, and its folder removed, when the
 faults above were found, so the top was not compared.
+
+Pictures
+--------
+
+The routed top and tile of this build and the top's clock structure at the
+tree stage, drawn by the flow's image scripts (``scripts/routed_image.py``,
+``scripts/clock_boxes.tcl``): runs/release-1.1-build-04_top_routed.png,
+runs/release-1.1-build-04_tile_routed.png and
+runs/release-1.1-build-04_top_clock.png.

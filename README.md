@@ -60,20 +60,20 @@ with `make power-groups` (runs/power-hold-01.rst) and of its clock trunk
   Clocking, Hold repair).
 - The tile's tree has four roots and a balancing pass (runs/tile-cts-03.rst).
 
-| Figure | release 1.0.1 | build 01 of 1.1 | Run |
-|---|---|---|---|
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS | tile sign-off in build 01, runs/release-1.1-build-01.rst |
-| tile power at TT | 7.697 mW | 7.639 mW | tile sign-off in build 01, runs/release-1.1-build-01.rst |
-| tile cell area | 3,536.2 um2 | 3,527.4 um2 | tile sign-off in build 01, runs/release-1.1-build-01.rst |
-| tile registers' mean / spread, SS | 144.4 / 37.5 ps | 140.3 / 25.0 ps | tile sign-off in build 01, runs/release-1.1-build-01.rst |
-| top power at TT on the workload | 129.09 mW | 102.05 mW | `signoff run` by hand on build 01, runs/release-1.1-build-01.rst |
-| top cell area | 3,661.3 um2 | 3,376.3 um2 | `signoff run` by hand on build 01, runs/release-1.1-build-01.rst |
-| top setup at SS / hold at FF, sign-off | +9.2 / +7.1 ps | +19.3 / +4.4 ps | `signoff run` by hand on build 01, runs/release-1.1-build-01.rst |
-| hold buffers, top / tile | 3,498 / 1,529 | 2,001 / 974 | `make power-groups` on build 01 |
-| top registers' spread at SS | 83.0 ps | 52.5 ps | `make clock-report LEVEL=top` on build 01 |
-| tiles against the top's mean, SS | -17.6 to +10.5 ps | +6.1 to +13.7 ps | `make clock-report LEVEL=top` on build 01 |
-| tiles against the top's mean, FF | -42.8 to -20.7 ps | -21.6 to -15.1 ps | `make clock-report LEVEL=top` on build 01 |
-| top routed mean against the estimate | +65.9 ps | -14.9 ps | `make clock-report LEVEL=top` on build 01 |
+| Figure | release 1.0.1 | build 01 of 1.1 | build 04 of 1.1 | Run |
+|---|---|---|---|---|
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | tile sign-off in builds 01 and 04, runs/release-1.1-build-01.rst and runs/release-1.1-build-04.rst |
+| tile power at TT | 7.697 mW | 7.639 mW | 7.631 mW | tile sign-off in builds 01 and 04, runs/release-1.1-build-01.rst and runs/release-1.1-build-04.rst |
+| tile cell area | 3,536.2 um2 | 3,527.4 um2 | 3,457.7 um2 | tile sign-off in builds 01 and 04, runs/release-1.1-build-01.rst and runs/release-1.1-build-04.rst |
+| tile registers' mean / spread, SS | 144.4 / 37.5 ps | 140.3 / 25.0 ps | 140.8 / 25.6 ps | tile sign-off in builds 01 and 04, runs/release-1.1-build-01.rst and runs/release-1.1-build-04.rst |
+| top power at TT on the workload | 129.09 mW | 102.05 mW | not measured (workload failed) | `signoff run` by hand on build 01, inside `make signoff` on build 04, runs/release-1.1-build-01.rst and runs/release-1.1-build-04.rst |
+| top cell area | 3,661.3 um2 | 3,376.3 um2 | 3,304.4 um2 | `signoff run` by hand on build 01, inside `make signoff` on build 04, runs/release-1.1-build-01.rst and runs/release-1.1-build-04.rst |
+| top setup at SS / hold at FF, sign-off | +9.2 / +7.1 ps | +19.3 / +4.4 ps | -19.9 / +9.4 ps (SIGNOFF FAIL) | `signoff run` by hand on build 01, inside `make signoff` on build 04, runs/release-1.1-build-01.rst and runs/release-1.1-build-04.rst |
+| hold buffers, top / tile | 3,498 / 1,529 | 2,001 / 974 | 1,178 / 285 | `make power-groups` on build 01; build 04: top `hold*` cells in `make clock-report LEVEL=top`, tile `make power-groups` |
+| top registers' spread at SS | 83.0 ps | 52.5 ps | 65.0 ps | `make clock-report LEVEL=top` on builds 01 and 04 |
+| tiles against the top's mean, SS | -17.6 to +10.5 ps | +6.1 to +13.7 ps | +3.0 to +14.6 ps | `make clock-report LEVEL=top` on builds 01 and 04 |
+| tiles against the top's mean, FF | -42.8 to -20.7 ps | -21.6 to -15.1 ps | -22.1 to -11.8 ps | `make clock-report LEVEL=top` on builds 01 and 04 |
+| top routed mean against the estimate | +65.9 ps | -14.9 ps | -25.5 ps | `make clock-report LEVEL=top` on builds 01 and 04 |
 
 The top's figures of build 01 come from `signoff run signoff/fmb_top.toml`,
 run by hand on the build folder after `make signoff` had stopped. It passed
@@ -84,10 +84,10 @@ and 285 hold buffers, with the registers' mean at 140.8 ps and their spread
 at 25.6 ps; its top's flow ended with 1,178 hold buffers and a spread of 65.0
 ps at SS, and its sign-off failed on the two faults named above. Open for
 release 1.1, each with a row in signoff/pending: the release build itself,
-and the aims for the top's hold buffers (not yet judged by a release
-sign-off), its register spread, the tiles at FF, the tile's spread, the top's
+and the aims for the top's register spread, the tiles at FF, the tile's spread, the top's
 routed mean against its estimate, the northern SRAMs' stages and a single
-ECO round.
+ECO round. The aim for the top's hold buffers (at most 1,749) is met by
+build 04's routed top (1,178) but not yet judged by a release sign-off.
 
 ## Release 1.0.1
 
@@ -143,7 +143,7 @@ The figures in the table come from the release build unless a row names
 another run.
 
 | Target | Specification | Measured | Run |
-|---|---|---|---|
+|---|---|---|---|---|
 | Throughput, sustained workload | at least 95% of peak MACs | 97.18% (93,379 cycles) | testbench `+test=workload` in the top's sign-off, runs/release-1.0.1.rst |
 | Testbench, bit-exact against the model | every run | 9 of 9 runs pass, on RTL and on both levels' netlists (gatesim) | runs/release-1.0.1.rst |
 | Mutants, coverage | 26 of 30 mutants caught, and 14 of 20 in control logic, with 90% of lines and branches | 30 of 30 and 20 of 20 at the top, with 100% of lines and 99.65% of branches; tile 29 of 30 and 16 of 20, 100% and 96.9% | runs/release-1.0.1.rst |
