@@ -269,7 +269,7 @@ proc remove_unloaded_buffers {} {
             set input [[$inst findITerm A] getNet]
             if {[string match clkload* [$inst getName]] || ($input ne "NULL" && [$input getSigType] eq "CLOCK")} continue
             set output [[$inst findITerm Y] getNet]
-            if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]] > 0)} continue
+            if {$output ne "NULL" && [net_sinks $output] > 0} continue
             set output_name [expr {$output eq "NULL" ? "" : [$output getName]}]
             delete_instance [get_cells [$inst getName]]
             if {$output_name ne ""} {
