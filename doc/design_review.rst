@@ -302,10 +302,9 @@ been made yet, the row says so.
        registers at -16.4 to -19.1 ps against the mean at FF and +13.0 to
        +15.6 ps at SS at the tree stage, and the tile keeps 10 ps of its own
        hold margin for flat timing.
-     - Flat timing at FF (scripts/flat_timing.sh), not run yet: build 01 of
-       release 1.1 stopped before the project's own checks. Its routed tiles
-       lie 15.1 to 21.6 ps before the mean at FF
-       (runs/release-1.1-build-01.rst).
+     - Flat timing at FF (scripts/flat_timing.sh) in the release 1.1 build:
+       +10.0 ps of hold in both modes, with the routed tiles 11.0 to 17.8 ps
+       before the mean at FF (runs/release-1.1.rst).
    * - K2
      - An input capture register 15 ps ahead of the mean at FF is seen by the
        hold check with the late derate, 0.7 ps after the reference, so the
@@ -314,9 +313,9 @@ been made yet, the row says so.
      - The early offset was raised to 35 ps at SS and then dropped (row K3).
        The capture registers' gates are balanced to the target, with a reach
        of up to 120 um, instead of coming 40 ps late as in 1.0.1.
-     - Hold buffers of the ports' class (``make power-groups``): 528 in
-       build 01 of release 1.1 against 2,058 in 1.0.1
-       (runs/release-1.1-build-01.rst).
+     - Hold buffers of the ports' class (``make power-groups``): 646 in
+       release 1.1 against 2,058 in 1.0.1, with a mean clock difference of
+       -0.2 ps at FF (runs/release-1.1.rst).
    * - K3
      - Paths launched from the early input capture registers lose that
        offset in hold at FF. Where they drive SRAM write pins, which need 50 ps of
@@ -326,9 +325,9 @@ been made yet, the row says so.
      - Shown at the tree stage: with the capture registers 35 ps early the
        stream inputs' hold buffers fell from 970 to 751, and 552 appeared on
        paths out of the capture registers. The early offset was dropped.
-     - Tree-stage trials recorded in runs/top-cts-03.rst. Build 01 of
-       release 1.1, without the offset, has 93 hold buffers on SRAM paths
-       and 282 on the top's register pairs (runs/release-1.1-build-01.rst).
+     - Tree-stage trials recorded in runs/top-cts-03.rst. Release 1.1,
+       without the offset, has 98 hold buffers on SRAM paths and 304 on the
+       top's register pairs (runs/release-1.1.rst).
    * - K4
      - The node table said the centre drives both splits, and the shared
        trunk rule no longer held for the band, whose paths to a tile now
@@ -349,5 +348,8 @@ been made yet, the row says so.
        the minimum width, so its wires are the width that the estimate
        assumes.
      - The routed mean against the tree stage's estimate: 446.0 ps against
-       460.9 ps at SS in build 01 of release 1.1, within the 15 ps aim
-       (runs/release-1.1-build-01.rst).
+       460.9 ps at SS in build 01 of release 1.1
+       (runs/release-1.1-build-01.rst), and 433.7 against 460.6 ps in the
+       release build (runs/release-1.1.rst), 26.9 ps early and outside the
+       15 ps aim. The trunk's routes are straight there, so the offset does
+       not come from detours; its cause was not traced.

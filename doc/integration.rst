@@ -7,8 +7,8 @@ them. Each engine is one ASAP7 hard macro, ``fmb_top``, with one clock,
 stand on both sides of a spine of SRAMs (see the specification, section
 Floorplan). Its streams on the south edge connect it to the NPU scratchpad,
 which abuts that edge. Each figure below names the run that measured it.
-Release 1.0.1 was built from commit 50c8072 in one run of ``make signoff``
-(runs/release-1.0.1.rst).
+Release 1.1 was built from commit 6b4b7cd in one run of ``make signoff``
+(runs/release-1.1.rst); its figures are named release-1.1 below.
 
 Views
 -----
@@ -69,7 +69,7 @@ procedures, the same options can name such a register directly.
 Outline and orientation
 -----------------------
 
-The engine measures 169.182 x 470.34 um (79,573 um2, release-1.0.1) with
+The engine measures 169.182 x 470.34 um (79,573 um2, release-1.1) with
 its origin at the lower left. It is placed in R0, with the streams on the
 south edge against the scratchpad and clock, reset, scan and status on the
 west edge near the south corner. MY keeps the streams on the south edge but
@@ -173,8 +173,8 @@ Slots     Pins                         y (um)
 Clock
 -----
 
-``clk`` is the only clock. Its pin loads the NPU's tree with 13.3 fF at SS
-(13.7 fF at FF). Inside, the engine's own tree reaches the top's registers,
+``clk`` is the only clock. Its pin loads the NPU's tree with 12.7 fF at SS
+(13.2 fF at FF). Inside, the engine's own tree reaches the top's registers,
 the SRAMs and the eight tiles' clock pins, and each tile's tree continues to
 its registers (see the specification, section Clocking). The Liberty's clock
 arcs give the earliest and latest clock edge after the pin. The mean arrival
@@ -185,19 +185,21 @@ interface specification, section Port timing).
 Corner  Earliest sink (ps)    Latest register (ps)  Registers' mean,      Registers' mean, as
                                                     ideal edge (ps)       signed off (ps)
 ======  ====================  ====================  ====================  ======================
-SS      335.2                 569.1                 510.6                 534.7
-TT      278.3                 457.3                 412.9                 426.9
-FF      244.5                 392.3                 355.7                 364.7
+SS      371.6                 455.6                 411.0                 433.7
+TT      298.4                 364.9                 329.3                 342.5
+FF      255.2                 311.7                 281.9                 290.4
 ======  ====================  ====================  ====================  ======================
 
 The first two columns are the Liberty's clock arcs, and the third is the
 mean from the routed top's timing without derates and with an ideal edge at
-``clk`` (``make views`` in release-1.0.1). The earliest sink is a tile's clock pin, which the
-Liberty counts without the tile's own insertion. The last column comes from
-the final report of the release build, where sign-off drives ``clk`` with a
-BUFx4, and there the top's registers span 497.9 to 580.8 ps at SS (83.0 ps).
-Each tile's registers lie within 17.6 ps of that mean at SS and 21 to 43 ps
-before it at FF (``make clock-report LEVEL=top``, release-1.0.1).
+``clk`` (``make views`` in release-1.1). The earliest sink is one of the top's
+registers (``dr_weight_next[34]`` at SS), since the Liberty counts a tile's
+clock pin with the tile's own clock tree path, and the latest is the scale
+table's SRAM. The last column comes from the final report of the release
+build, where sign-off drives ``clk`` with a BUFx4, and there the top's
+registers span 402.1 to 456.9 ps at SS (54.8 ps). Each tile's registers lie
+7.5 to 15.3 ps after that mean at SS and 11.0 to 17.8 ps before it at FF
+(``make clock-report LEVEL=top``, release-1.1).
 
 The NPU's tree must clock the scratchpad's registers together with the
 engine's own registers. It must therefore bring ``clk`` to the engine's pin
@@ -222,23 +224,23 @@ Sign-off drives each input with a BUFx4 and loads each output with 10 fF,
 with the uncertainties of the specification (section Clocking). The views
 are timed without the driving cell. With these budgets and the SDC's 5% OCV,
 the worst port paths of the routed top had these slacks in the views' own
-timing (``make views`` in release-1.0.1):
+timing (``make views`` in release-1.1):
 
 =============  ======  =================  ==========
 Path           Corner  Port               Slack (ps)
 =============  ======  =================  ==========
-input setup    SS      ``act_valid``      17.2
-input hold     FF      ``wgt_data[104]``  8.8
-output setup   SS      ``stat_error``     283.3
-output hold    FF      ``out_data[95]``   64.5
+input setup    SS      ``out_ready``      56.5
+input hold     FF      ``act_data[127]``  3.1
+output setup   SS      ``act_ready``      196.9
+output hold    FF      ``out_data[84]``   71.3
 =============  ======  =================  ==========
 
-The registers on the port paths lie within 26.0 ps of the mean at SS
-(limit 44.45 ps, release-1.0.1).
+The registers on the port paths lie within 18.5 ps of the mean at SS
+(limit 44.45 ps, release-1.1).
 
 The Liberty keeps only the latest clock-to-output arrival for each edge. The
-earliest arrival at an output can be up to 25.8 ps sooner at SS (19.8 ps at
-TT on ``out_data[107]``, 16.4 ps at FF on ``out_data[95]``). A hold check on the engine's
+earliest arrival at an output can be up to 22.7 ps sooner at SS (17.9 ps at
+TT and 14.7 ps at FF, all on ``out_data[84]``). A hold check on the engine's
 outputs against its Liberty is therefore optimistic by that much.
 
 Reset
@@ -267,7 +269,7 @@ The chains shift one bit a cycle in mode ``shift`` (see the specification,
 section Modes), and a full load takes 1,408 cycles. Both modes meet setup at
 SS and hold at FF at both levels in their sign-off, and a simulation of the
 routed netlists shifts a pattern through all 18 chains and 23,335 flops
-intact (``make checks``, release-1.0.1).
+intact (``make checks``, release-1.1).
 
 Power
 -----
@@ -293,11 +295,13 @@ y - 4 and y + 4 um. The grid stage writes these 532 points to
 =================================  ===========================  ===============
 Figure                             Value                        Run
 =================================  ===========================  ===============
-static IR drop, top (limit 2%)     0.670% VDD, 0.693% VSS,      release-1.0.1
+static IR drop, top (limit 2%)     0.375% VDD, 0.356% VSS,      release-1.1
                                    an estimate
-static IR drop, tile (limit 1%)    0.39%                        release-1.0.1
-power at TT on the workload        129.1 mW, an estimate        release-1.0.1
-of which the eight tiles           61.6 mW (7.70 mW each)       release-1.0.1
+static IR drop, tile (limit 1%)    0.30%                        release-1.1
+power at TT on the workload        102.0 mW, an estimate        release-1.1
+of which the eight tiles           61.0 mW (7.63 mW each)       release-1.1
+of which the SRAMs                 29.1 mW (9.9 mW by their     release-1.1
+                                   views, 19.2 mW estimated)
 =================================  ===========================  ===============
 
 The drop limits are those of the specification (section Power). The activity
@@ -321,7 +325,7 @@ Throughput
 On the sustained workload (see the specification, section Layer shapes) the
 engine ran at 97.18% of its peak expansion MACs, in 93,379 cycles, against the
 95% target of the specification (section Throughput). The figure comes from the
-testbench's ``+test=workload`` run in the bench check of release-1.0.1. The
+testbench's ``+test=workload`` run in the bench check of release-1.1. The
 weight stream sets the pace, as the specification's estimate shows.
 
 What was not checked
@@ -334,17 +338,17 @@ What was not checked
   only. The shift mode is timed in each level's sign-off.
 - The SRAMs' timing at SS and FF. Their typical view stands in at every
   corner (see Views), so the slack of every path into or out of an SRAM is
-  an estimate. The top's worst setup path (+9.2 ps at SS, release-1.0.1)
-  ends at the clock gate of the weight stream's skid buffer and touches no
-  SRAM.
+  an estimate. The top's worst setup path (+13.9 ps at SS, release-1.1)
+  runs from ``u_readout.out_mult[11]`` to
+  ``u_readout.u_lane1.partial_sum[34]`` and touches no SRAM.
 - The SRAMs' layout. Their GDS cells are empty, so DRC and LVS of the engine
   cover everything but the SRAMs themselves.
 - Dynamic IR drop. Only the static drop was analysed.
 - Timing across both levels at once is a project check
   (``scripts/flat_timing.sh``), not part of sign-off. In the release build it
   passes in both modes with the budgets counted from the top's own
-  registers, as the Liberty views count them, with setup +9.2 ps at SS and
-  hold +7.1 ps at FF (release-1.0.1).
+  registers, as the Liberty views count them, with setup +13.9 ps at SS and
+  hold +10.0 ps at FF (release-1.1).
 - Antennas. The PDK has no antenna rules.
 - The LEF against the GDS. No tool compares them, and no flow above the
   engine has read its LEF yet.

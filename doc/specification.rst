@@ -715,7 +715,9 @@ cell area of each level                at most 1.0.1's    Fewer hold buffers pay
 hold buffers at the top                at most 1,749      Of 3,498, 1,258 pad the stream inputs into
                                                           registers clocked 40 ps late, and 1,287
                                                           pad scan hops. The input capture registers
-                                                          are brought to the target.
+                                                          are brought to the target, and the scan
+                                                          chains are reordered by clock leaf
+                                                          (section Clocking, Hold repair).
 hold buffers in the tile               fewer than 1,529   Half are scan hops and half input ports,
                                                           both raised by the tile tree's spread.
 tiles' registers against the top's     within 20 ps at    The tiles were 20.7 to 42.8 ps early at FF,
@@ -736,6 +738,20 @@ ECO rounds after routing               one ECO round      The first round timed 
 
 Every other result of 1.0.1 stands as a limit, and the release README
 compares the measured figures with these aims.
+
+Release 1.1's build (runs/release-1.1.rst) meets the aims for power (102.00
+mW), cell area (3,457.7 and 3,298.4 um2), hold buffers (1,124 at the top, 285
+in the tile), the tiles against the top's mean (+7.5 to +15.3 ps at SS,
+-17.8 to -11.0 ps at FF), the tile's mean (140.8 ps) and the trunk's rule and
+routes. It misses the top's register spread (54.8 ps at SS), the tile's
+spread (25.6 ps), the routed mean against the estimate (26.9 ps early), the
+northern SRAMs' branch (four and three stages remain), the single ECO round
+(a second round mended two slew misses left by routing) and the aim of no
+hold class from clock imbalance: 304 hold buffers pad the top's own register
+pairs, whose capture registers come 9.0 ps after their launch registers on
+average at FF. The top's spread is made at the tree stage, where gates are
+attached on arrivals read before the other gates joined their nets
+(runs/top-cts-04.rst); the routed mean's offset was not traced.
 
 Sizes and margins
 -----------------

@@ -61,3 +61,6 @@ top-cts-04,fmb_tile,EXP_PES 13,5_1_grt,4.0,0.0,10.3,0,,,,
 release-1.1-build-04,fmb_tile,EXP_PES 13,signoff,44.5,0.0,10.0,,0,3457.7,60.5,0.18
 release-1.1-build-04,fmb_top,EXP_PES 13,signoff,-19.9,-54.0,9.4,0,0,3304.4,,0.46
 release-1.1-build-05,fmb_top,EXP_PES 13,6_final,13.9,0.0,10.1,0,,,,
+release-1.1,fmb_tile,EXP_PES 13,signoff,44.5,0.0,10.0,,0,3457.7,61.1,0.18
+release-1.1,fmb_top,EXP_PES 13,5_1_grt,8.3,,0.0,0,,,,
+release-1.1,fmb_top,EXP_PES 13,signoff,13.9,0.0,10.1,0,0,3298.4,,0.39
