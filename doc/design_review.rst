@@ -351,5 +351,7 @@ been made yet, the row says so.
        460.9 ps at SS in build 01 of release 1.1
        (runs/release-1.1-build-01.rst), and 433.7 against 460.6 ps in the
        release build (runs/release-1.1.rst), 26.9 ps early and outside the
-       15 ps aim. The trunk's routes are straight there, so the offset does
-       not come from detours; its cause was not traced.
+       15 ps aim. The trunk's routes are straight there; the routed trunk
+       nets carry 20 to 29% less wire capacitance than the estimate's M5
+       figure per micron, so each trunk buffer is 1.9 to 4.6 ps faster
+       (runs/release-1.1.rst, section Routed mean against the estimate).

@@ -229,9 +229,46 @@ Trunk net               1.0.1 routed   1.1 routed (um, by layer)
 The lengths were summed from the DEF's routed segments by a probe script
 that is not part of the project; the M3 and M2 pieces are pin access. The
 trunk runs straight, and the routed mean now lies 26.9 ps before the tree
-stage's estimate (460.6 ps) instead of 65.9 ps after it. Why the routed
-trunk is faster than the estimate was not traced; build 01 of this release
-gave 14.9 ps, with another tile view.
+stage's estimate (460.6 ps) instead of 65.9 ps after it.
+
+Routed mean against the estimate
+--------------------------------
+
+Two OpenROAD probe sessions, not part of the flow, read this build's
+databases at SS: ``4_1_cts.odb`` with the tree stage's estimate (``set_wire_rc
+-clock -layer M5``, ``estimate_parasitics -placement``; mean 460.5 ps), and
+``6_final.odb`` with its SPEF as the ECO stages read it (mean 433.7 ps).
+Arrivals of the clock's rising edge, midway between early and late:
+
+=====================  =========  =========  ==========  ================
+Pin                    Estimate   Routed     Difference  Wire capacitance
+                       (ps)       (ps)       (ps)        of the net driven,
+                                                         estimate / routed
+=====================  =========  =========  ==========  ================
+``clock_root/A``       34.2       25.6       -8.6        14.67 / 10.45 fF
+``clock_root/Y``       69.0       56.9       -12.1       13.77 / 10.46 fF
+``clock_trunk_1/Y``    111.2      97.0       -14.2       13.72 / 10.94 fF
+``clock_trunk_2/Y``    153.0      136.7      -16.3       13.77 / 10.69 fF
+``clock_centre/Y``     201.1      181.3      -19.8       38.74 / 29.60 fF
+``clock_south/Y``      269.9      249.4      -20.5       24.70 / 18.48 fF
+``clock_tap_0/Y``      315.0      292.3      -22.7       15.11 / 11.93 fF
+``clock_group_0/Y``    350.2      324.0      -26.2
+=====================  =========  =========  ==========  ================
+
+The wire delays between the trunk's buffers agree within 2 ps (11.8 against
+12.0 ps from ``clock_root`` to ``clock_trunk_1``), and the difference grows
+in the buffers and in the port's drive: every trunk net carries 20 to 29%
+less wire capacitance once routed than the estimate gives it (10.94 against
+13.72 fF on the 80 um of ``clock_trunk_1_clk``, 0.137 against 0.172 fF/um).
+Each buffer therefore drives a lighter load and is 1.9 to 4.6 ps faster a
+stage, and the port's driver is 8.6 ps faster into the first net. The
+estimate takes M5's capacitance per micron from the platform
+(``setRC.tcl``), which the extraction does not reach for these nets. The
+trunk's nets have the rule's double spacing; the port's net ``clk``, which
+has no rule and runs 84 um on M4, carries 0.122 fF/um against the estimate's
+0.172, so the spacing of the rule is not the only reason, and the two were
+not separated. Design review row K5 foresaw a drift of up to 11 ps from the
+trunk's wires; it is 26.9 ps.
 
 Gates and repairs of the top
 ----------------------------
@@ -339,6 +376,8 @@ Not run or not judged
 - ``signoff run --release``. The limits ask for ``SIGNOFF PASS`` from the
   normal run, which is what ran.
 - A rebuild on another machine. Only this machine was available.
-- The cause of the routed mean's 26.9 ps against the estimate, and of the
-  top's register spread beyond 40 ps (runs/top-cts-04.rst gives what the tree
-  stage shows).
+- A tree stage whose estimate gives the trunk's nets the capacitance that
+  they carry routed. The offset's cause is shown above; no run with such an
+  estimate was made.
+- The cause of the top's register spread beyond 40 ps in this build;
+  runs/top-cts-04.rst gives what the tree stage shows.

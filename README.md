@@ -145,7 +145,10 @@ Open, each with a row in `signoff/pending`:
   hold buffers on the top's register pairs come from that spread.
 - The tile's registers spread over 25.6 ps at SS (aim 25 ps).
 - The top's routed mean lies 26.9 ps before the tree stage's estimate (aim
-  15 ps); the cause was not traced.
+  15 ps). The tree stage's estimate gives the trunk's nets the platform's
+  M5 capacitance per micron, 20 to 29% over what they carry routed, so
+  every trunk buffer drives a lighter load once routed
+  (runs/release-1.1.rst).
 - The northern SRAMs still reach their arrival through four and three
   stages in series.
 - After routing, the top still takes a second ECO round (for one buffer,
