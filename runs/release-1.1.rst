@@ -268,7 +268,12 @@ trunk's nets have the rule's double spacing; the port's net ``clk``, which
 has no rule and runs 84 um on M4, carries 0.122 fF/um against the estimate's
 0.172, so the spacing of the rule is not the only reason, and the two were
 not separated. Design review row K5 foresaw a drift of up to 11 ps from the
-trunk's wires; it is 26.9 ps.
+trunk's wires; it is 26.9 ps. The tiles' clock pins and the top's registers
+all hang below the trunk's taps, so the drift moves them together, and the
+tiles' registers still lie within 20 ps of the routed mean at both corners.
+The taps' own arrivals moved by 21.7 to 25.2 ps (``clock_tap_0`` to
+``clock_tap_3`` at SS, 292.3, 290.1, 287.9 and 285.2 ps routed against 315.0,
+311.8, 309.8 and 310.4 ps estimated).
 
 Gates and repairs of the top
 ----------------------------
