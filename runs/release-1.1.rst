@@ -330,10 +330,15 @@ with the 4-thread build, at a lower priority.
 Thread count
 ------------
 
-The 4-thread build of the same commit gave a tile whose final DEF, netlist,
-report, LEF and Liberty views at SS, TT and FF are identical to this build's
-under ``cmp``; the GDS differs in bytes. The top's 4-thread result is given
-below once its build has ended.
+The 4-thread build of the same commit (``make LEVEL=tile THREADS=4 final
+views``, then the same for the top, in a fresh clone with an empty build
+folder, 13:18 to 16:35 at a lower priority) gave both levels' final DEF,
+netlists with and without supplies, final reports at SS, TT and FF, LEF,
+Liberty views and Liberty-check reports identical to this build's under
+``cmp``. The SPEF files differ only in their date line, and the GDS files
+differ in bytes. At the top, the stage databases are identical up to the
+tree stage, and the lines that each later stage prints (gates, repairs,
+extracted slacks) are the same.
 
 Pictures
 --------

@@ -119,7 +119,7 @@ The figures come from each release's build unless a row names another run.
 | Top sign-off | SIGNOFF PASS | PASS, 29 checks | PASS, 29 checks | sign-off |
 | Flat timing across the levels | met | func SS +9.2, func FF +7.1, shift SS +1,796.1, shift FF +7.1 ps | +13.9, +10.0, +1,755.4, +10.0 ps | `scripts/flat_timing.sh` in `make checks` |
 | Scan shift, scan ports, four-state reset | pass | pass at both levels (18 chains and 23,335 flops at the top) | the same | `make checks` |
-| Thread count | the same result at 8 and 4 threads | whole flow at 4 threads gave the release's outputs (runs/grt-repeat-02.rst) | tile identical at 4 threads; top below | runs/release-1.1.rst |
+| Thread count | the same result at 8 and 4 threads | whole flow at 4 threads gave the release's outputs (runs/grt-repeat-02.rst) | both levels' final DEF, netlists, reports, LEF and Liberty identical at 4 threads | runs/release-1.1.rst |
 
 The RTL was frozen at commit cc71cbf for releases 1.0 and 1.0.1. Release
 1.1 changes it once, in commit 8d4c4d7, for the SRAM clock gates, with the
@@ -135,6 +135,8 @@ Closed in release 1.1:
   1,529.
 - The tiles' registers within 20 ps of the top's mean at SS and at FF.
 - The trunk's rule and straight routes, and the tile's mean insertion.
+- A build that repeats at 4 threads: both levels' final DEF, netlists,
+  reports, LEF and Liberty views are identical to the release build's.
 - The hand-off views of both levels, rebuilt by `make views` in the release
   build, with their Liberty and pin-order checks. The integration notes are
   in `doc/integration.rst`.
@@ -156,8 +158,6 @@ Open, each with a row in `signoff/pending`:
   misses and two pins stayed over the flow's 300 ps bar.
 - The release was built on one processor only, and release 1.1 has not been
   rebuilt on another machine.
-- The top's 4-thread build is compared in runs/release-1.1.rst once it has
-  ended.
 - Estimates, under which no check fails, as in 1.0.1. The SRAMs are counted
   at 2.0, 1.2 and 0.8 mW each on top of their views, because the SRAM views
   of the PDK are abstract, so the top's power and its static IR drop are
