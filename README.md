@@ -76,16 +76,24 @@ All figures of release 1.1 come from its build (runs/release-1.1.rst).
 ## Building the releases
 
 Each release is built from its own commit, in a clone whose `build/` is an
-empty folder (or a link to one):
+empty folder (or a link to one). A release commit still holds the recorded
+figures of the release before it (`runs/signoff.csv`), because its own
+build wrote its figures with `--record` into a later commit. Sign-off's
+`record` item compares a build with that file, so the file of the recording
+commit is checked out first:
 
-| Release | Commit | Command | Record |
-|---|---|---|---|
-| 1.1 | 6b4b7cd | `git checkout 6b4b7cd`, then `make signoff THREADS=8` | runs/release-1.1.rst |
-| 1.0.1 | 50c8072 | `git checkout 50c8072`, then `make signoff THREADS=8` | runs/release-1.0.1.rst |
-| 1.0 | 1588692 | `git checkout 1588692`, then `make signoff THREADS=8` | runs/release-1.0.rst |
+| Release | Commit | Figures recorded in | Commands | Record |
+|---|---|---|---|---|
+| 1.1 | 6b4b7cd | 8860611 | `git checkout 6b4b7cd`, `git checkout 8860611 -- runs/signoff.csv`, `make signoff THREADS=8` | runs/release-1.1.rst |
+| 1.0.1 | 50c8072 | b4b4be2 | `git checkout 50c8072`, `git checkout b4b4be2 -- runs/signoff.csv`, `make signoff THREADS=8` | runs/release-1.0.1.rst |
+| 1.0 | 1588692 | 1588692 | `git checkout 1588692`, `make signoff THREADS=8` | runs/release-1.0.rst |
 
-A release build adds `SIGNOFF_ARGS=--record`. Release 1.0's build depends on
-the run, so it may stop at the top's global-route gate (below).
+Up to this README, the commits on main after 6b4b7cd change only documents,
+run records, the recorded figures, pictures and the pending list, so `make signoff THREADS=8`
+on main builds release 1.1 and compares it with its own figures. A release
+build adds `SIGNOFF_ARGS=--record`, which writes the figures instead of
+comparing them. Release 1.0's build depends on the run, so it may stop at
+the top's global-route gate (below).
 
 ## Targets
 
