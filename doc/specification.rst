@@ -746,7 +746,8 @@ in the tile), the tiles against the top's mean (+7.5 to +15.3 ps at SS,
 routes. It misses the top's register spread (54.8 ps at SS), the tile's
 spread (25.6 ps), the routed mean against the estimate (26.9 ps early), the
 northern SRAMs' branch (four and three stages remain), the single ECO round
-(a second round mended two slew misses left by routing) and the aim of no
+(routing left two slew misses, and a second round ran for two pins still
+over the flow's 300 ps bar after the first) and the aim of no
 hold class from clock imbalance: 304 hold buffers pad the top's own register
 pairs, whose capture registers come 9.0 ps after their launch registers on
 average at FF. The top's spread is made at the tree stage, where gates are

@@ -151,7 +151,8 @@ Closed in release 1.1:
   build, with their Liberty and pin-order checks. The integration notes are
   in `doc/integration.rst`.
 
-Open, each with a row in `signoff/pending`:
+Open. The first five items are misses of the aims, each with a row in
+`signoff/pending`; the last three have no miss under them:
 
 - The top's registers spread over 54.8 ps at SS (aim 40 ps), and the 304
   hold buffers on the top's register pairs come from that spread.
