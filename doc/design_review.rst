@@ -9,9 +9,12 @@ section Clocking), rows K1 to K5 from the review of the clock changes of
 release 1.1 (third split, trunk rule, early input capture registers), and
 rows G1 to G11 from the review of the clock changes of release 1.1.1 (clock
 wires estimated with the trunk's extracted values, gates settled against the
-registers' mean, SRAM branches reaching 200 um). That review was made on the
-specification after the changes had been tried at the tree stage and global
-route, and before the release build was recorded.
+registers' mean, SRAM branches reaching 200 um), and rows H1 to H12 from the
+review of the clock changes of release 1.1.2 (clock wire capacitance fitted
+to the routed mean, centre placed where the splits agree, feed buffers for
+long SRAM wires). Both reviews were made on the specification after the
+changes had been tried at the tree stage, and before the release build was
+recorded.
 
 Testbench runs are named by their plusargs, as in the Nkongsamba-FMB
 specification (section Reference model and test cases), and all of them pass
@@ -459,3 +462,113 @@ been made yet, the row says so.
      - None in release 1.1.1 (see G1).
      - Routed mean 441.0 ps against the tree stage's 422.4 ps at SS, 18.6 ps
        late against the 15 ps aim (release 1.1.1 build).
+
+   * - H1
+     - The aim puts the tiles about 15 to 17 ps from the top's mean at each
+       corner, which leaves 3 to 5 ps of the 20 ps aim for the spread
+       between the tiles, the tiles' estimate error and the routed mean's
+       error against the estimate, although the last may reach 15 ps under
+       its own aim. The two aims cannot both be met with their full
+       tolerances.
+     - serious
+     - The specification (section Balance) now gives this budget. T(SS) and
+       T(FF) come from the mean tile clock pin plus the tile's latest (SS)
+       and earliest (FF) register, so the tiles' own spread adds to it.
+     - Release 1.1.2 build, routed clock report at SS and FF.
+   * - H2
+     - The fitted capacitance lies between the trunk's and the leaves'. The
+       mean matches because the errors cancel on one tree, and the tiles,
+       which hang on the trunk alone, keep the trunk's error. The fit was
+       checked at SS only.
+     - serious
+     - The fit's errors at FF are now given (section Top trunk). The tile pin
+       bias is not taken out of T(SS) and T(FF) in release 1.1.2.
+     - Release 1.1.2 build, routed clock report at FF against the tree
+       stage's estimate.
+   * - H3
+     - The balance's own tolerances fill the 40 ps spread aim at the tree
+       stage (groups within half a BUFx12 stage, gates from 15 ps early to
+       10 ps late), and the estimate misplaces single registers by -10.9 to
+       +8.6 ps.
+     - serious
+     - None in release 1.1.2. Steps finer than a BUFx12 stage (sizing the
+       last stage or moving the group root) are left open.
+     - Release 1.1.2 build, routed spread at SS.
+   * - H4
+     - The fit meets the 15 ps aim by construction on the build it was
+       fitted on, and it absorbed register group 2's routed slowdown, which
+       the feed buffers remove.
+     - minor
+     - The value stays a committed setting that names the build it came
+       from. A change of the trunk, its rule or the attachment rules calls
+       for a new fit.
+     - Release 1.1.2 build, routed mean against the tree stage's estimate.
+   * - H5
+     - Hold is repaired at the tree stage with 10 ps of margin, but the
+       estimate's register errors span about 20 ps, largest on long M4
+       leaves, so hops between leaves can miss hold once routed. Shift at
+       10 ns adds no case of its own.
+     - minor
+     - None before routing. The ECO round and the hold round repair what
+       routing leaves.
+     - Release 1.1.2 build, sign-off hold at FF in func and shift, hold
+       buffers on scan hops.
+   * - H6
+     - An SRAM's long wire keeps its delay at FF while the register trees
+       speed up, so an SRAM set on its target at SS comes after its
+       registers at FF and costs hold buffers on its input paths.
+     - serious
+     - None in release 1.1.2. Aiming each SRAM, and each gate past 60 um,
+       between the corners with its own branch's ratio is left open.
+     - Release 1.1.2 build, hold buffers on SRAM paths and their clock
+       difference at FF.
+   * - H7
+     - A feed beside a pair tap takes a split's net as its input, after the
+       centre has been placed on the splits' agreement, so the split with
+       the feed carries one load more.
+     - serious
+     - None in release 1.1.2, where one feed (``weight_sram[3]``, beside
+       ``clock_tap_2``) lands on the northern split. Placing the centre
+       after the SRAM branches, or keeping feeds off trunk nets, is left
+       open.
+     - Release 1.1.2 build, the tiles' clock pins by half at SS.
+   * - H8
+     - With a feed the SRAM sees the driver's input plus a BUFx12 that
+       drives only its wire, so its arrival differs from the one it was
+       chosen by, and a 200 um wire can give a slow clock edge.
+     - minor
+     - The SRAM's arrival is read again once the feed is in, and the SRAM
+       stages that follow use it. The flow's clock pin check (58 ps at SS)
+       covers the SRAM gates' pins.
+     - Release 1.1.2 build, clock pin slews after routing.
+   * - H9
+     - An SRAM branch could land on a net below a clock gate and then be
+       clocked only while that gate is enabled.
+     - serious
+     - None needed. Branches and feeds attach only to trunk buffers, register
+       group stages and the builder's buffers below a group root
+       (``flow/top/clock.tcl``), none of which lies below a clock gate.
+     - Release 1.1.2 build, sign-off equivalence and bench on the routed
+       netlist.
+   * - H10
+     - The centre's net runs about 225 um to the two splits, over the 115 um
+       that the plan allows a trunk stage.
+     - minor
+     - The specification now lists the centre with the splits as the
+       exceptions. Its net was as long before the move.
+     - Release 1.1.2 build, routed clock report (the splits' pins).
+   * - H11
+     - The tiles may launch up to 20 ps late at SS and capture up to 20 ps
+       early at FF against a top register up to 20 ps after the mean, and
+       the review could not check the port budgets against that.
+     - minor
+     - None needed. Sign-off's port budget checks and the flat timing run
+       hold the tile ports at both corners.
+     - Release 1.1.2 build, sign-off port checks and flat timing.
+   * - H12
+     - The section Measured arrivals still says that the balance is made at
+       SS and does not name its release.
+     - minor
+     - The section now names release 1.0's clean build and points to the
+       release records for later figures.
+     - None needed.

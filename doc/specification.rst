@@ -427,19 +427,25 @@ edges of the two SRAM columns (x = 84.6 um). The four tile pairs have their
 clock pins at heights of 81.3, 193.6, 306.0 and 418.3 um. A trunk that
 tapped each pair on its way up would clock the northern pair three stages,
 some 130 ps at SS, after the southern one. The trunk therefore runs to a
-centre node at the mean pin height and splits there into a southern and a
-northern node, each at the mean pin height of its half's two pairs. Every
-tile is then the same 83.5 um of wire from its split (56.2 um along the
-channel, 9.6 um across it, and 17.8 um over the SRAM column). A third split,
-beside the southern one, carries the band's tap, so that the two tile splits
-drive equal loads.
+centre node and splits there into a southern and a northern node, each at
+the mean pin height of its half's two pairs. Every tile is then the same
+83.5 um of wire from its split (56.2 um along the channel, 9.6 um across it,
+and 17.8 um over the SRAM column). A third split, beside the southern one,
+carries the band's tap, so that the two tile splits drive equal loads. That
+puts two inputs on the southern half of the centre's net and one on the
+northern half, and with the centre at the mean pin height of the four pairs
+the southern split came 3.7 ps after the northern one at SS in release
+1.1.1, estimated and routed alike. The centre therefore moves along the
+channel until the estimates of the two splits agree, in at most three steps
+of the measured slope. On the 1.1 placement it sits 6.4 um below the mean
+pin height.
 
 =====================  =============================================  ========  =========================================
 Node                   Position in the channel                        Cell      Drives
 =====================  =============================================  ========  =========================================
 root                   middle of the band below the tiles (11.9 um)   BUFx16f   repeater 1
 repeaters 1 and 2      at thirds from the root to the centre          BUFx16f   repeater 2, centre
-centre                 mean pin height of the four pairs (249.8 um)   BUFx16f   the three splits
+centre                 where the splits' arrivals agree (243.4 um)    BUFx16f   the three splits
 splits                 mean pin height of each half's pairs           BUFx16f   four tile branches, two pair taps
                        (137.5 and 362.1 um)
 band split             beside the southern split                      BUFx16f   the band tap
@@ -447,6 +453,7 @@ pair taps              each pair's pin height                         BUFx16f   
 band tap               halfway from the southern split to the band    BUFx16f   the band's register group
 tile branch            channel edge, level with the tile's clock pin  BUFx12    one tile clock pin
 SRAM branch            channel edge, level with the SRAM's clock pin  BUFx12    one SRAM clock pin
+SRAM feed              beside the driver of an SRAM wire over 60 um   BUFx12    that wire alone
 group root             centroid of the group's registers              BUFx12    the builder's tree of the group
 =====================  =============================================  ========  =========================================
 
@@ -460,20 +467,35 @@ half, and to the centre otherwise. Paths between a tile and the band's
 registers part at the centre.
 
 A trunk stage drives at most 115 um of wire and five loads, except the
-splits. Each tile split drives its four tile branches and two taps over about
+centre, whose net runs about 225 um to the three splits, and the splits. Each tile split drives its four tile branches and two taps over about
 150 um. In release 1.0.1 the southern split also drove the band tap, seven
 loads in all (38 fF, 44 ps of slew and 67 ps of delay at SS after global
 routing in top-cts-02), and the southern tiles came 28 ps after the northern
-ones at SS. At the tree stage the top's clock wires are estimated with the
-resistance and capacitance per micron that the extraction gives the trunk's
-routed nets: 21.9 ohm/um and 0.128 fF/um over the twelve trunk nets of
-release 1.1 (1,094 um). Release 1.1 estimated them with the platform's M5
-figures (19.3 ohm/um and 0.172 fF/um), which the trunk's nets, with twice the
-spacing, do not reach, and its registers' mean came 26.9 ps earlier routed
-than estimated. The builder's leaf nets have no rule and carry 0.165 to
-0.182 fF/um routed, so the estimate understates them; on release 1.1's tree
-that moves the registers' arrival below the group roots by 3.3 ps. The
-tile's clock nets have no rule and keep M5's figures. A BUFx16f trunk stage
+ones at SS. At the tree stage the top's clock wires are estimated with one
+resistance and one capacitance per micron for every clock net, since the
+estimate knows no other. Release 1.1 took the platform's M5 figures (19.3
+ohm/um and 0.172 fF/um), and its registers' mean came 26.9 ps earlier routed
+than estimated. Release 1.1.1 took the trunk's extracted values (21.9 ohm/um
+and 0.128 fF/um over the twelve trunk nets of release 1.1, 1,094 um), and
+its mean came 18.6 ps later routed than estimated, because the other clock
+nets carry no rule. Extracted on release 1.1.1's routed top, the trunk
+carries 0.129 fF/um and 22.2 ohm/um, the builder's rule nets 0.131 fF/um
+and 28.8 ohm/um, and the leaves, stages and gate wires 0.168 to 0.179 fF/um,
+the leaves with 51.8 ohm/um, since they are short and run mostly on M4 with
+their vias. The estimate keeps the trunk's resistance and takes the
+capacitance at which its mean of the top's registers equals the routed mean
+on release 1.1.1's tree stage. The fit gives 0.1447 fF/um (``make
+clock-fit``, which takes the tree stage's database and the routed clock
+report of one build), and the flow takes 0.145 fF/um, 0.4 ps above the
+routed mean. On that tree this estimate puts each register within -10.9 to
++8.6 ps of its routed arrival at SS (standard deviation 3.1 ps) and each
+tile's clock pin 2.5 to 7.1 ps after its routed arrival, so the tiles come
+about 2 to 7 ps earlier against the registers once routed than the tree
+stage shows. At FF the same estimate puts the registers 5.0 ps before their
+routed arrivals on average (-12.2 to +2.0 ps) and the tiles' pins -1.8 to
++1.3 ps from theirs, so there too the tiles come about 3 to 6 ps earlier
+once routed. The tile's clock nets have no
+rule and keep M5's figures. A BUFx16f trunk stage
 takes 40 to 70 ps at SS. The clock is routed on M4 to M7. The trunk runs vertically on M5 and M7
 in the channel, and the tile branches cross the SRAM columns on M6, above the
 SRAMs' obstructions, which end at M4.
@@ -502,7 +524,10 @@ at the mean M for which T(SS) - M = r M - T(FF), where r is the ratio of the
 free registers' mean arrival at FF to that at SS on the built trees. On the
 1.1 placement T(SS) was 436.1 ps, T(FF) 245.2 ps and r 0.624, so M is
 419.5 ps, and the tiles should lie about 17 ps after the mean at SS and 17 ps
-before it at FF. These arrivals are midway between early and late, as the
+before it at FF. T(SS) and T(FF) take the tiles' mean clock pin, so the
+spread between the tiles' pins (3 to 9 ps), the tree stage's error on the
+tiles against the registers and any miss of M share the 3 ps or so that is
+left of the 20 ps aim at each corner. These arrivals are midway between early and late, as the
 port budgets count them, and the aim takes the SDC's late derate for the
 attachments below, which read late arrivals. Every other branch is brought
 to the aim by the timer's arrivals on the built trees.
@@ -559,7 +584,12 @@ to the aim by the timer's arrivals on the built trees.
   in release 1.1; with the longer reach both hang on the first stage net of
   register group 2 (122 and 165 um of wire) with no stages, 450.6 and 455.0
   ps at SS late against targets of 455.4 and 444.3 ps on release 1.1's
-  placement.
+  placement. A long wire loads its driver's net, and in release 1.1.1 four
+  SRAM wires on register group 2's second stage made that net 8 ps slower
+  routed than estimated, so group 2's registers were the top's latest (470
+  ps at SS). An SRAM wire over 60 um therefore hangs on a BUFx12 of its own
+  beside its driver, which takes the driver's input, so that the wire loads
+  no register tree and the SRAM keeps about the driver's arrival.
 
 A stage ahead of a group root delays that group alone and is not common to
 any other branch. The stages are the part of the tiles' insertion delay that
@@ -608,9 +638,11 @@ the top.
 Measured arrivals
 ~~~~~~~~~~~~~~~~~
 
-The clean build (runs/clean-build-01.rst), on the tile with its own tree,
-gave these arrivals at the tree stage and routed, after both ECO rounds,
-midway between early and late. The tiles' registers are their clock pins
+Release 1.0's clean build (runs/clean-build-01.rst), on the tile with its
+own tree, gave these arrivals at the tree stage and routed, after both ECO
+rounds, midway between early and late. It balanced at SS alone; the later
+releases aim between the corners (section Balance), and their records give
+their arrivals. The tiles' registers are their clock pins
 plus the tile's Liberty insertion, the latest register at SS and the
 earliest at FF.
 
