@@ -105,7 +105,7 @@ COMMON := flow/common.tcl $(FUNC_SDC) $(wildcard constraints/$(DESIGN)_reference
 	$(MACRO_LEFS) $(MACRO_LIBS)
 SETTINGS := $(DESIGN) $(VT_PLACE) $(DONT_USE) $(CLOCK_PERIOD_PS)
 
-.PHONY: power-groups clock-report synth floorplan pins macros pdn scan gpl resize place cts grt route eco swap eco2 hold swap2 final gds scan-sim views abstract model signoff checks clean ci FORCE
+.PHONY: power-groups clock-fit clock-report synth floorplan pins macros pdn scan gpl resize place cts grt route eco swap eco2 hold swap2 final gds scan-sim views abstract model signoff checks clean ci FORCE
 FORCE:
 
 # PDK Liberty
@@ -326,6 +326,11 @@ $(BUILD)/6_scan_shift.txt: $(BUILD)/6_final.v scripts/scan_shift_sim.py $(PLACE_
 	mv $@.tmp $@
 
 # Clock figures of the routed top at SS and FF, and a picture of its clock structure
+# Clock wire capacitance at which the tree stage's estimate gives the routed registers' mean
+clock-fit:
+	DB=$(BUILD)/4_1_cts.odb REPORT=$(BUILD)/clock_report/6_final_SS.txt \
+		$(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) scripts/clock_wire_fit.tcl
+
 clock-report: $(BUILD)/6_final.spef
 	CLOCK_REPORT_DIR=$(BUILD)/clock_report scripts/clock_report.sh $(BUILD)/6_final.odb $(BUILD)/6_final.spef
 	IMAGE_DB=$(BUILD)/4_1_cts.odb IMAGE_BOXES=$(BUILD)/4_1_clock.boxes \

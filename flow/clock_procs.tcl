@@ -24,17 +24,16 @@ proc clock_buffer {name master x y input} {
 
 # Clock wire estimate of a level, in kohm and fF per um
 # The tile's clock nets have no rule and are estimated as M5, the layer that its trees take
-# (0.0193 kohm and 0.1716 fF per um from the platform). The top's insertion delay lies in its
-# trunk, whose nets have the rule clock_trunk (twice the spacing). Extracted on release 1.1's
-# routed top, its twelve trunk nets carry 0.1282 fF and 0.0219 kohm per um over 1,094 um, against
-# M5's 0.1716 fF, and the tree stage's estimate on M5 put the registers' mean 26.9 ps after the
-# routed one (runs/release-1.1.rst). The top's clock wires are therefore estimated with the
-# trunk's extracted values. The builder's leaf nets, which have no rule, carry more (0.165 to
-# 0.182 fF per um); on release 1.1's tree the registers' clock then comes 3.3 ps earlier below
-# the group roots than with M5, where most of their load is pins.
+# (0.0193 kohm and 0.1716 fF per um from the platform). The estimate has one figure for every
+# clock net, but the top's trunk carries a rule of twice the spacing and its other clock nets
+# none (0.128 against 0.168 to 0.179 fF per um extracted on release 1.1.1's routed top). The top
+# keeps the trunk's extracted resistance and takes the capacitance at which the estimate of
+# release 1.1.1's tree stage gives its routed registers' mean: make clock-fit gave 0.1447 fF
+# per um, and 0.145 puts the estimate 0.4 ps above the routed mean. With the trunk's own
+# 0.1282 it came 18.6 ps early.
 proc clock_wire_rc {} {
     if {$::level eq "top"} {
-        return {0.0219 0.1282}
+        return {0.0219 0.145}
     }
     return {0.0193 0.1716}
 }

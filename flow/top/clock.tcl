@@ -191,6 +191,35 @@ foreach iterm [concat $tiles $srams] {
     dict set branches $iterm $name
 }
 
+# Centre between the splits
+# The band's split hangs beside the southern one, so the southern half of the centre's net
+# carries two inputs and the northern one; at the mean pair height the southern split came 3.7
+# ps after the northern one (release 1.1.1, estimate and routed alike). The centre moves south
+# until the two splits' estimates agree, in at most three steps of the measured slope.
+set_propagated_clock [all_clocks]
+set centre_inst [$block findInst clock_centre]
+proc split_difference {} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    return [expr {[arrival clock_south/A] - [arrival clock_north/A]}]
+}
+set difference [split_difference]
+set shift 0.0
+set slope ""
+for {set step 1} {$step <= 3 && abs($difference) > 0.3} {incr step} {
+    if {$slope eq ""} {
+        set trial -4.0
+    } else {
+        set trial [expr {-$difference / $slope}]
+    }
+    set shift [expr {$shift + $trial}]
+    $centre_inst setLocation [dbu $channel_x] [dbu [expr {$centre_y + $shift}]]
+    set new_difference [split_difference]
+    set slope [expr {($new_difference - $difference) / $trial}]
+    set difference $new_difference
+}
+puts [format "centre %.1f um from the mean pair height: splits %.1f ps apart at SS" $shift $difference]
+
 # Clock gates at the centroid of the registers they drive, first on their nearest tap
 set gated {}
 foreach iterm $gates {
@@ -439,6 +468,21 @@ dict for {iterm goal} $sram_targets {
     # northern SRAMs four and three stages in series on clock_tap_3).
     if {$miss < -15.0} {
         lassign [attach $input $own $sram_target 200 $tree_nodes] driver miss
+    }
+    # A wire over 60 um hangs on a buffer of its own beside its driver, with the driver's input,
+    # so that it loads no register tree. On release 1.1.1's tree the four SRAM wires on
+    # register group 2's second stage (up to 200 um) made that net 8 ps slower routed than its
+    # estimate and group 2's registers the latest of the top (470 ps at SS).
+    set driver_inst [$block findInst $driver]
+    lassign [$driver_inst getLocation] driver_x driver_y
+    lassign [pin_xy $input] input_x input_y
+    set length [expr {abs([microns $driver_x] - $input_x) + abs([microns $driver_y] - $input_y)}]
+    if {$length > 60.0} {
+        set feed [clock_buffer [dict get $branches $iterm]_feed $branch_buffer \
+            [expr {[microns $driver_x] + 1.0}] [microns $driver_y] [[$driver_inst findITerm A] getNet]]
+        reconnect [list $input] $feed
+        set driver [dict get $branches $iterm]_feed
+        puts [format "%s: %.0f um wire on a feed buffer beside %s" [[$iterm getInst] getName] $length [$driver_inst getName]]
     }
     estimate_parasitics -placement
     puts [format "%s: %.1f ps against %.1f ps, the mean of %d registers, on %s" \
