@@ -133,10 +133,16 @@ commit is checked out first:
 | 1.0.1 | 50c8072 | b4b4be2 | `git checkout 50c8072`, `git checkout b4b4be2 -- runs/signoff.csv`, `make signoff THREADS=8` | runs/release-1.0.1.rst |
 | 1.0 | 1588692 | 1588692 | `git checkout 1588692`, `make signoff THREADS=8` | runs/release-1.0.rst |
 
-Up to this README, the commits on main after 55830ce change only documents,
-run records, the recorded figures, pictures and the pending list, so `make
-signoff THREADS=8` on main builds release 1.1.1 and compares it with its
-own figures. A release build adds `SIGNOFF_ARGS=--record`, which writes the
+The commits on main after 55830ce up to 862cb4f change only documents, run
+records, the recorded figures, pictures and the pending list. Commit 719d2ce
+then changes the top's clock flow (wire capacitance fitted to the routed
+mean, centre placed where the splits agree, feed buffers for SRAM wires over
+60 um; specification, section Clocking, and review rows H1 to H12 in
+doc/design_review.rst). That flow is not released and has no recorded
+figures, so `make signoff THREADS=8` on main builds it and sign-off's
+`record` item compares it with release 1.1.1's figures, which it will not
+match where the top's clock changed. Release 1.1.1 is built from its own
+commit as the table says. A release build adds `SIGNOFF_ARGS=--record`, which writes the
 figures instead of comparing them. Run again without it on release 1.1.1's
 build folder, with the figures of commit 9ac6b19, sign-off passed both
 levels with `record` compared (tile 28 checks, top 30;
