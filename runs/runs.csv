@@ -70,3 +70,5 @@ release-1.1.1,fmb_top,EXP_PES 13,5_1_grt,4.1,,0.2,0,,,,
 release-1.1.1,fmb_top,EXP_PES 13,signoff,15.4,0.0,9.7,0,0,3278.7,,0.46
 top-clock-fit-01,fmb_top,EXP_PES 13,5_1_grt,3.2,,2.6,0,,,,
 top-clock-fit-01,fmb_top,EXP_PES 13,5_2_route,,,,0,0,,,
+top-clock-fit-01-roots,fmb_top,EXP_PES 13,5_1_grt,5.5,,2.8,0,,,,
+top-clock-fit-01-roots,fmb_top,EXP_PES 13,5_2_route,,,,0,0,,,

@@ -124,5 +124,33 @@ The spread of 40.8 ps therefore sits at the aim of 40 ps, and the bounds are
 a group that no whole BUFx12 stage can centre and the skew inside one
 builder tree (review row H3).
 
+Sized group roots, tried after
+------------------------------
+
+A third trial, on top of the change, sizes each register group's root last:
+a group still more than 5 ps before the registers' mean takes the smaller
+root (BUFx8 down to BUFx2) that brings it nearest the mean. Register group
+band took a BUFx8 (455.5 to 460.2 ps late against a mean of 464.9 ps) and
+group 1 a BUFx4 (452.4 to 459.2 ps). Routed at 7 threads beside the release
+build (global route +5.5 / +2.8 ps, detailed routing 0 violations in 98
+min):
+
+==================================  ===================  ===================
+Top, SS / FF                        change, routed       sized roots, routed
+==================================  ===================  ===================
+registers' mean                     432.2 / 293.2 ps     439.1 / 295.8 ps
+registers' spread                   40.8 / 26.7 ps       34.1 / 25.2 ps
+tiles' registers against the mean   +11.7 to +18.4 /     +12.2 to +20.9 /
+                                    -18.0 to -12.0 ps    -16.4 to -9.4 ps
+routed mean against the estimate    +0.0 ps              +6.0 ps
+==================================  ===================  ===================
+
+The sized roots take the spread well inside the aim, but the registers'
+mean routes 6.0 ps later than its estimate, since a small root drives its
+routed net more slowly than the estimate gives, and the latest tile then
+lies 20.9 ps after the mean at SS. It is not part of release 1.1.2; a later
+release would need the sized roots' routed delay in the estimate, or the
+tiles aimed nearer the middle of their window.
+
 Not checked here: the ECO stages, sign-off and hold by class, which the
 release build of the same commit gives (runs/release-1.1.2.rst).
