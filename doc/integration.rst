@@ -11,7 +11,14 @@ Release 1.1.1 was built from commit 55830ce in one run of ``make signoff``
 (runs/release-1.1.1.rst); its figures are named release-1.1.1 below. A
 figure named release-1.1 comes from release 1.1's build (runs/release-1.1.rst)
 and was not read again for 1.1.1. The outline, the pins, the port budgets and
-the SDCs are the same in both releases.
+the SDCs are the same in both releases. Release 1.1.2 (commit 719d2ce,
+runs/release-1.1.2.rst) changes only the top's clock tree. Its figures were
+not read into these notes, except these from its clock report and sign-off:
+the top's registers' mean at 431.3 ps at SS and 292.4 ps at FF as signed
+off, spread over 407.9 to 449.7 ps at SS, each tile's registers 11.0 to
+17.8 ps after that mean at SS and 12.6 to 18.7 ps before it at FF, and the
+port registers within 23.0 ps of the mean. The clock arcs below are release
+1.1.1's.
 
 Views
 -----

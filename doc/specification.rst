@@ -836,6 +836,17 @@ the spread. A probe with the rule on every clock net raised detailed
 routing's violations (11,474 against 7,145 after its first pass) and was
 stopped, so the rule on every clock net is not shown to be routable.
 
+Release 1.1.2's build (runs/release-1.1.2.rst) fits the clock wire
+capacitance to release 1.1.1's routed mean, places the centre where the
+splits agree and gives long SRAM wires a feed buffer (section Clocking). It
+meets the aims of release 1.1.1 and two more: the tiles lie +11.0 to +17.8
+ps from the top's mean at SS and -18.7 to -12.6 ps at FF, and the routed mean
+lies 1.2 ps before the tree stage's estimate. It misses the top's register
+spread (41.7 ps at SS), the tile's spread (25.6 ps, unchanged) and the aim
+of no hold class from clock imbalance (90 buffers on the top's register
+pairs with a mean difference of 15.6 ps at FF, and 112 on SRAM paths with
+8.9 ps).
+
 Sizes and margins
 -----------------
 

@@ -12,7 +12,56 @@ carry activation rows, packets of configuration, scales and weights, and
 output beats. The specification (`doc/specification.rst`) describes the
 design, and the interface (`doc/interface.rst`) lists every port.
 
-<img src="runs/release-1.1.1_top_routed.png" width="260" alt="routed top: eight tiles beside the SRAM spine">
+<img src="runs/release-1.1.2_top_routed.png" width="260" alt="routed top: eight tiles beside the SRAM spine">
+
+## Release 1.1.2
+
+This is release 1.1.2 of the engine, commit 719d2ce. Its figures come from
+one uninterrupted `make signoff THREADS=8 SIGNOFF_ARGS=--record` in a fresh
+clone of that commit with an empty build folder, on the Intel Xeon machine
+of release 1.1.1 (family 6, model 85, 15 cores), which took 4 h 27 min
+(runs/release-1.1.2.rst). Both levels give `SIGNOFF PASS`, the tile with 27
+checks and the top with 29, with the locked limits compared, and the run
+wrote its figures to runs/signoff.csv (commit 74bc67c). The project's own checks pass, 10 of 10, and `make
+views` rebuilt the hand-off views of both levels with their Liberty and
+pin-order checks. The commits after 719d2ce change only documents, run
+records, the recorded figures, the layout pictures and the pending list.
+
+Release 1.1.2 changes only the top's tree stage, with the RTL, testbench,
+SDCs, floorplans, limits and tile flow of release 1.1.1. The reasons come
+from release 1.1.1's routed clock, extracted net class by net class
+(runs/top-clock-fit-01.rst), and the plan was reviewed before the build
+(specification, section Clocking; rows H1 to H12 of doc/design_review.rst):
+
+- The clock wires are estimated with 0.145 fF/um, the capacitance at which
+  the estimate of release 1.1.1's tree gives its routed mean (`make
+  clock-fit`, 0.1447). With the trunk's own 0.128 the leaves, stages and
+  gates' wires, which carry no rule, routed 18.6 ps later than estimated.
+- The trunk's centre sits where the two splits' estimates agree (6.4 um
+  south of the mean pair height), since the band's split had made the
+  southern split 3.7 ps late.
+- Each SRAM wire over 60 um hangs on a BUFx12 of its own beside its driver.
+  In 1.1.1 four such wires on register group 2's second stage made that
+  group the top's latest (470 ps at SS).
+
+| Aim of release 1.1 | Aim | release 1.0.1 | release 1.1 | release 1.1.1 | release 1.1.2 | Met in 1.1.2 |
+|---|---|---|---|---|---|---|
+| top power at TT on the workload | at most 122.6 mW | 129.09 mW | 102.00 mW | 101.95 mW | 102.10 mW | yes |
+| cell area, tile / top | at most 1.0.1's | 3,536.2 / 3,661.3 um2 | 3,457.7 / 3,298.4 um2 | 3,457.7 / 3,278.7 um2 | 3,457.7 / 3,278.8 um2 | yes |
+| hold buffers, top / tile | at most 1,749 / fewer than 1,529 | 3,498 / 1,529 | 1,124 / 285 | 887 / 285 | 863 / 285 | yes |
+| no class of hold buffers from clock imbalance | none | ports (2,058) | top register pairs (304, 9.0 ps mean difference at FF) | top register pairs (125, 14.6 ps) and SRAM paths (124, 15.4 ps) | top register pairs (90, 15.6 ps) and SRAM paths (112, 8.9 ps) | no |
+| tiles' registers against the top's mean, SS / FF | within 20 ps | -17.6 to +10.5 / -42.8 to -20.7 ps | +7.5 to +15.3 / -17.8 to -11.0 ps | +2.1 to +11.2 / -23.9 to -15.5 ps | +11.0 to +17.8 / -18.7 to -12.6 ps | yes |
+| top's registers' spread at SS, routed | at most 40 ps | 83.0 ps | 54.8 ps | 56.0 ps | 41.7 ps | no |
+| tile's registers' spread / mean at SS | at most 25 / 144.4 ps | 37.5 / 144.4 ps | 25.6 / 140.8 ps | 25.6 / 140.8 ps | 25.6 / 140.8 ps | spread no, mean yes |
+| trunk on its own rule, routed ahead | rule and straight routes | no rule, 116 um for 80 | rule, 79.7 um for 80 | rule, as in 1.1 | rule, as in 1.1 | yes |
+| routed mean against the tree stage's estimate | within 15 ps | +65.9 ps | -26.9 ps | +18.6 ps | -1.2 ps | yes |
+| northern SRAMs | from a branch | five or six stages | four and three stages | a branch, no stage | a feed buffer of their own, no stage | yes |
+| after routing | one ECO round, one swap, no slew miss | two rounds, hold round, two swaps | two rounds, 2 slew misses after routing | one round, one swap, no slew miss | one round (+8.5 / +10.0 ps predicted, +7.7 / +9.9 ps extracted), one swap, no slew miss | yes |
+| register clock pins over 58 ps at SS after routing | none | not noted | none | none | none | yes |
+| a build that repeats at 8 and 4 threads | the same outputs | yes | yes | 4-thread build not run | 4-thread build not run | not run |
+
+All figures of release 1.1.2 come from its build (runs/release-1.1.2.rst),
+the others from their releases' builds.
 
 ## Release 1.1.1
 
@@ -25,8 +74,8 @@ checks and the top with 29, with the locked limits compared, and the run
 wrote its figures to runs/signoff.csv (commit 9ac6b19). The project's own
 checks pass, 10 of 10, and `make views` rebuilt the hand-off views of both
 levels with their Liberty and pin-order checks. The commits after 55830ce
-change only documents, run records, the recorded figures, the layout
-pictures and the pending list.
+up to 862cb4f change only documents, run records, the recorded figures, the
+layout pictures and the pending list.
 
 Release 1.1.1 changes the top's flow after placement (commit 1d8c863), with
 the RTL, testbench, SDCs, floorplans, limits and the tile's flow of release
@@ -128,21 +177,16 @@ commit is checked out first:
 
 | Release | Commit | Figures recorded in | Commands | Record |
 |---|---|---|---|---|
+| 1.1.2 | 719d2ce | 74bc67c | `git checkout 719d2ce`, `git checkout 74bc67c -- runs/signoff.csv`, `make signoff THREADS=8` | runs/release-1.1.2.rst |
 | 1.1.1 | 55830ce | 9ac6b19 | `git checkout 55830ce`, `git checkout 9ac6b19 -- runs/signoff.csv`, `make signoff THREADS=8` | runs/release-1.1.1.rst |
 | 1.1 | 6b4b7cd | 8860611 | `git checkout 6b4b7cd`, `git checkout 8860611 -- runs/signoff.csv`, `make signoff THREADS=8` | runs/release-1.1.rst |
 | 1.0.1 | 50c8072 | b4b4be2 | `git checkout 50c8072`, `git checkout b4b4be2 -- runs/signoff.csv`, `make signoff THREADS=8` | runs/release-1.0.1.rst |
 | 1.0 | 1588692 | 1588692 | `git checkout 1588692`, `make signoff THREADS=8` | runs/release-1.0.rst |
 
-The commits on main after 55830ce up to 862cb4f change only documents, run
-records, the recorded figures, pictures and the pending list. Commit 719d2ce
-then changes the top's clock flow (wire capacitance fitted to the routed
-mean, centre placed where the splits agree, feed buffers for SRAM wires over
-60 um; specification, section Clocking, and review rows H1 to H12 in
-doc/design_review.rst). That flow is not released and has no recorded
-figures, so `make signoff THREADS=8` on main builds it and sign-off's
-`record` item compares it with release 1.1.1's figures, which it will not
-match where the top's clock changed. Release 1.1.1 is built from its own
-commit as the table says. A release build adds `SIGNOFF_ARGS=--record`, which writes the
+Up to this README, the commits on main after 719d2ce change only documents,
+run records, the recorded figures, pictures and the pending list, so `make
+signoff THREADS=8` on main builds release 1.1.2 and compares it with its
+own figures. A release build adds `SIGNOFF_ARGS=--record`, which writes the
 figures instead of comparing them. Run again without it on release 1.1.1's
 build folder, with the figures of commit 9ac6b19, sign-off passed both
 levels with `record` compared (tile 28 checks, top 30;
@@ -154,83 +198,82 @@ the top's global-route gate (below).
 
 The figures come from each release's build unless a row names another run.
 
-| Target | Specification | release 1.0.1 | release 1.1 | release 1.1.1 | Run |
-|---|---|---|---|---|---|
-| Throughput, sustained workload | at least 95% of peak MACs | 97.18% (93,379 cycles) | 97.18% (93,379 cycles) | 97.18% (93,379 cycles) | testbench `+test=workload` in the top's sign-off |
-| Testbench, bit-exact against the model | every run | 9 of 9 runs pass, on RTL and on both levels' netlists | the same | the same | sign-off's bench and gatesim |
-| Mutants, coverage | 26 of 30 mutants caught, and 14 of 20 in control logic, with 90% of lines and branches | top 30 of 30 and 20 of 20, 100% of lines, 99.65% of branches; tile 29 of 30 and 16 of 20, 100% and 96.9% | the same | the same | sign-off's mutants and coverage |
-| Tile size | 26,000 cells estimated | 26,538 at synthesis, EXP_PES 13 | 26,538 | 26,538 | sign-off's size |
-| Tile setup at SS / hold at FF, routed | met | +44.1 / +8.3 ps, both modes | +44.5 / +10.0 ps, both modes | +44.5 / +10.0 ps, both modes | sign-off's slack |
-| Tile detailed route, DRC, LVS | no violation | 0, clean, clean | 0, clean, clean | 0, clean, clean | sign-off |
-| Tile SLVT share | at most 32% | 0.24% | 0.18% | 0.18% | `make checks` |
-| Tile utilization | 58% at start | 57.9% start, 61.9% routed | 57.9% start, 61.1% routed | 57.9% start, 61.1% routed | `make checks`, sign-off's placement |
-| Tile clock, own tree | shallower than the builder's (190.7 ps, runs/tile-cts-02.rst) | 144.4 ps mean at SS, 37.5 ps spread, 110 buffers | 140.8 ps mean, 25.6 ps spread, 112 buffers | the same as 1.1 (its flow is unchanged) | sign-off's clocks, `make power-groups` |
-| Tile sign-off | SIGNOFF PASS | PASS, 27 checks, 7.697 mW at TT, IR drop 0.39% | PASS, 27 checks, 7.631 mW, IR drop 0.30% | PASS, 27 checks, 7.631 mW, IR drop 0.30% | sign-off |
-| Top size | 15,000 cells estimated | 21,603 at synthesis | 21,360 | 21,360 | sign-off's size |
-| Top setup at SS, placed | WNS no worse than -45 ps | +21.3 ps (runs/top-place-05.rst) | +6.8 ps after placement repair | +6.8 ps after placement repair | flow log `resize.log` |
-| Top setup at SS / hold at FF, routed | met | +9.2 / +7.1 ps, both modes | +13.9 / +10.1 ps, both modes | +15.4 / +9.7 ps, both modes | sign-off's slack |
-| Top slew | at most 320 ps on nets, 60 ps at clock pins | 301.6 ps worst at SS, 51.3 ps at the worst clock pin at TT | 297.7 ps, 48.9 ps | 296.1 ps, 47.6 ps | sign-off's electrical and clocks |
-| Top port registers' skew | at most 44.45 ps | 26.0 ps at SS | 18.5 ps | 23.5 ps | sign-off's clocks |
-| Top detailed route | no violation | 0 | 0 | 0 | sign-off's routing |
-| Top global route | no overflow | none | none | none | flow log `grt.log` |
-| Top own region | 54% at start | 54.3% | 54.2% | 54.2% | `make checks` |
-| Top SLVT share | at most 32% | 0.73% | 0.39% | 0.46% | `make checks` |
-| Top clock, designed trunk | tiles' registers within about 20 ps of the top's mean, no root delay chain | tiles -17.6 to +10.5 ps at SS, -42.8 to -20.7 ps at FF; spread 83.0 ps at SS; 3,498 hold buffers; clock power 2.81 mW at SS | tiles +7.5 to +15.3 ps at SS, -17.8 to -11.0 ps at FF; spread 54.8 ps; 1,124 hold buffers; 2.61 mW; no root delay buffer in either | tiles +2.1 to +11.2 ps at SS, -23.9 to -15.5 ps at FF; spread 56.0 ps; 887 hold buffers; 2.57 mW; no root delay buffer | `make clock-report LEVEL=top` |
-| Static IR drop | 3% per rail (1% tile, 2% top) | tile 0.39%, top 0.670% VDD and 0.693% VSS | tile 0.30%, top 0.375% VDD and 0.356% VSS | tile 0.30%, top 0.466% VDD and 0.344% VSS | sign-off's ir, with workload activity and the estimated SRAM power |
-| Top DRC and LVS | clean | clean (258 rules), 7 of 7 | the same | the same | sign-off |
-| Top power | no target (aim of 1.1: at most 122.6 mW) | 129.09 mW at TT on the workload | 102.00 mW | 101.95 mW | sign-off's power, SRAMs estimated |
-| Top sign-off | SIGNOFF PASS | PASS, 29 checks | PASS, 29 checks | PASS, 29 checks | sign-off |
-| Flat timing across the levels | met | func SS +9.2, func FF +7.1, shift SS +1,796.1, shift FF +7.1 ps | +13.9, +10.0, +1,755.4, +10.0 ps | +14.7, +9.7, +1,755.5, +7.7 ps | `scripts/flat_timing.sh` in `make checks` |
-| Scan shift, scan ports, four-state reset | pass | pass at both levels (18 chains and 23,335 flops at the top) | the same | the same | `make checks` |
-| Thread count | the same result at 8 and 4 threads | whole flow at 4 threads gave the release's outputs (runs/grt-repeat-02.rst) | both levels' final DEF, netlists, reports, LEF and Liberty identical at 4 threads | not run at 4 threads (4-thread build stopped) | runs/release-1.1.rst, runs/release-1.1.1.rst |
+| Target | Specification | release 1.0.1 | release 1.1 | release 1.1.1 | release 1.1.2 | Run |
+|---|---|---|---|---|---|---|
+| Throughput, sustained workload | at least 95% of peak MACs | 97.18% (93,379 cycles) | 97.18% (93,379 cycles) | 97.18% (93,379 cycles) | 97.18% (93,379 cycles) | testbench `+test=workload` in the top's sign-off |
+| Testbench, bit-exact against the model | every run | 9 of 9 runs pass, on RTL and on both levels' netlists | the same | the same | the same | sign-off's bench and gatesim |
+| Mutants, coverage | 26 of 30 mutants caught, and 14 of 20 in control logic, with 90% of lines and branches | top 30 of 30 and 20 of 20, 100% of lines, 99.65% of branches; tile 29 of 30 and 16 of 20, 100% and 96.9% | the same | the same | the same | sign-off's mutants and coverage |
+| Tile size | 26,000 cells estimated | 26,538 at synthesis, EXP_PES 13 | 26,538 | 26,538 | 26,538 | sign-off's size |
+| Tile setup at SS / hold at FF, routed | met | +44.1 / +8.3 ps, both modes | +44.5 / +10.0 ps, both modes | +44.5 / +10.0 ps, both modes | +44.5 / +10.0 ps, both modes | sign-off's slack |
+| Tile detailed route, DRC, LVS | no violation | 0, clean, clean | 0, clean, clean | 0, clean, clean | 0, clean, clean | sign-off |
+| Tile SLVT share | at most 32% | 0.24% | 0.18% | 0.18% | 0.18% | `make checks` |
+| Tile utilization | 58% at start | 57.9% start, 61.9% routed | 57.9% start, 61.1% routed | 57.9% start, 61.1% routed | 57.9% start, 61.1% routed | `make checks`, sign-off's placement |
+| Tile clock, own tree | shallower than the builder's (190.7 ps, runs/tile-cts-02.rst) | 144.4 ps mean at SS, 37.5 ps spread, 110 buffers | 140.8 ps mean, 25.6 ps spread, 112 buffers | the same as 1.1 (its flow is unchanged) | the same as 1.1 | sign-off's clocks, `make power-groups` |
+| Tile sign-off | SIGNOFF PASS | PASS, 27 checks, 7.697 mW at TT, IR drop 0.39% | PASS, 27 checks, 7.631 mW, IR drop 0.30% | PASS, 27 checks, 7.631 mW, IR drop 0.30% | PASS, 27 checks, 7.631 mW, IR drop 0.30% | sign-off |
+| Top size | 15,000 cells estimated | 21,603 at synthesis | 21,360 | 21,360 | 21,360 | sign-off's size |
+| Top setup at SS, placed | WNS no worse than -45 ps | +21.3 ps (runs/top-place-05.rst) | +6.8 ps after placement repair | +6.8 ps after placement repair | +6.8 ps (same placement as 1.1.1) | flow log `resize.log` |
+| Top setup at SS / hold at FF, routed | met | +9.2 / +7.1 ps, both modes | +13.9 / +10.1 ps, both modes | +15.4 / +9.7 ps, both modes | +10.8 / +9.9 ps, both modes | sign-off's slack |
+| Top slew | at most 320 ps on nets, 60 ps at clock pins | 301.6 ps worst at SS, 51.3 ps at the worst clock pin at TT | 297.7 ps, 48.9 ps | 296.1 ps, 47.6 ps | 47.7 ps at the worst clock pin at TT | sign-off's electrical and clocks |
+| Top port registers' skew | at most 44.45 ps | 26.0 ps at SS | 18.5 ps | 23.5 ps | 23.0 ps | sign-off's clocks |
+| Top detailed route | no violation | 0 | 0 | 0 | 0 | sign-off's routing |
+| Top global route | no overflow | none | none | none | none | flow log `grt.log` |
+| Top own region | 54% at start | 54.3% | 54.2% | 54.2% | 54.2% | `make checks` |
+| Top SLVT share | at most 32% | 0.73% | 0.39% | 0.46% | 0.52% | `make checks` |
+| Top clock, designed trunk | tiles' registers within about 20 ps of the top's mean, no root delay chain | tiles -17.6 to +10.5 ps at SS, -42.8 to -20.7 ps at FF; spread 83.0 ps at SS; 3,498 hold buffers; clock power 2.81 mW at SS | tiles +7.5 to +15.3 ps at SS, -17.8 to -11.0 ps at FF; spread 54.8 ps; 1,124 hold buffers; 2.61 mW; no root delay buffer in either | tiles +2.1 to +11.2 ps at SS, -23.9 to -15.5 ps at FF; spread 56.0 ps; 887 hold buffers; 2.57 mW; no root delay buffer | tiles +11.0 to +17.8 ps at SS, -18.7 to -12.6 ps at FF; spread 41.7 ps; 863 hold buffers; 2.74 mW; no root delay buffer | `make clock-fit LEVEL=top` | the clock wire capacitance at which the tree stage's estimate gives the routed registers' mean, from a routed build's `4_1_cts.odb` and SS clock report |
+| `make clock-report LEVEL=top` |
+| Static IR drop | 3% per rail (1% tile, 2% top) | tile 0.39%, top 0.670% VDD and 0.693% VSS | tile 0.30%, top 0.375% VDD and 0.356% VSS | tile 0.30%, top 0.466% VDD and 0.344% VSS | tile 0.30%, top 0.493% VDD | sign-off's ir, with workload activity and the estimated SRAM power |
+| Top DRC and LVS | clean | clean (258 rules), 7 of 7 | the same | the same | the same | sign-off |
+| Top power | no target (aim of 1.1: at most 122.6 mW) | 129.09 mW at TT on the workload | 102.00 mW | 101.95 mW | 102.10 mW | sign-off's power, SRAMs estimated |
+| Top sign-off | SIGNOFF PASS | PASS, 29 checks | PASS, 29 checks | PASS, 29 checks | PASS, 29 checks | sign-off |
+| Flat timing across the levels | met | func SS +9.2, func FF +7.1, shift SS +1,796.1, shift FF +7.1 ps | +13.9, +10.0, +1,755.4, +10.0 ps | +14.7, +9.7, +1,755.5, +7.7 ps | +10.8, +9.9, +1,755.6, +7.4 ps | `scripts/flat_timing.sh` in `make checks` |
+| Scan shift, scan ports, four-state reset | pass | pass at both levels (18 chains and 23,335 flops at the top) | the same | the same | the same | `make checks` |
+| Thread count | the same result at 8 and 4 threads | whole flow at 4 threads gave the release's outputs (runs/grt-repeat-02.rst) | both levels' final DEF, netlists, reports, LEF and Liberty identical at 4 threads | not run at 4 threads (4-thread build stopped) | not run at 4 threads | runs/release-1.1.rst, runs/release-1.1.1.rst |
 
 The RTL was frozen at commit cc71cbf for releases 1.0 and 1.0.1. Release
 1.1 changes it once, in commit 8d4c4d7, for the SRAM clock gates, with the
 reason from runs/power-hold-01.rst.
 
-The flow of release 1.1.1 changes no RTL.
+The flows of releases 1.1.1 and 1.1.2 change no RTL.
 
-Closed in release 1.1.1 (runs/release-1.1.1.rst):
+Closed in release 1.1.2 (runs/release-1.1.2.rst):
 
 - Both levels by `signoff`, and the project's own checks, 10 of 10.
-- The top's power at 101.95 mW, 21.0% below release 1.0.1's, and lower cell
-  area at both levels.
-- Hold buffers: 887 at the top and 285 in the tile, against 3,498 and 1,529
+- The top's power at 102.10 mW, 20.9% below release 1.0.1's, and lower cell
+  area at both levels than 1.0.1.
+- Hold buffers: 863 at the top and 285 in the tile, against 3,498 and 1,529
   in 1.0.1.
+- The tiles' registers within 20 ps of the top's mean at both corners
+  (+11.0 to +17.8 ps at SS, -18.7 to -12.6 ps at FF).
+- The routed mean within 15 ps of the tree stage's estimate (431.3 against
+  432.5 ps at SS).
 - The trunk's rule and straight routes, and the tile's mean insertion.
-- The northern SRAMs on a branch of register group 2's first stage, with no
-  stage of their own.
+- The northern SRAMs on a branch with no stages in series.
 - After routing, one ECO round and one swap: detailed routing left no slew
-  miss and no clock pin over 58 ps, the first round's prediction held once
-  routed (+14.9 / +10.1 ps predicted, +14.5 / +9.7 ps extracted), and the
-  second round, hold round and second swap changed nothing.
-- The tiles' registers within 20 ps of the top's mean at SS.
-- A rebuild on another machine: the same flow gave the same figures on the
-  AMD EPYC machine and on this Intel Xeon one (runs/release-1.1.1.rst,
-  section Against the AMD machine), though the two folders were not
-  compared byte by byte.
+  miss and no clock pin over 58 ps, the round's prediction held once routed
+  (+8.5 / +10.0 ps predicted, +7.7 / +9.9 ps extracted), and the second
+  round, hold round and second swap changed nothing.
 - The hand-off views of both levels, rebuilt by `make views` in the release
   build, with their Liberty and pin-order checks. The integration notes
-  (`doc/integration.rst`) give release 1.1's figures where they were not
-  measured again.
+  (`doc/integration.rst`) give release 1.1.1's figures where they were not
+  measured again for 1.1.2.
 
-Open. The first six items are misses or unrun checks, each with a row in
-`signoff/pending`; the last three have no miss under them:
+Open. The first four items are misses or unrun checks, each with a row in
+`signoff/pending`; the others have no miss under them:
 
-- The top's registers spread over 56.0 ps at SS (aim 40 ps). The tree
-  stage's own spread is about 41 ps, and the leaves, stages and gates'
-  wires, which have no routing rule, route later than the estimate. The
-  gates' pass ends at its limit of three passes with three gates late.
-- Hold buffers from clock imbalance: 125 on the top's register pairs (14.6
-  ps mean difference at FF) and 124 on SRAM paths (15.4 ps).
-- The tiles' registers come up to 23.9 ps before the top's mean at FF (aim
-  20 ps), since the top's registers route later than in 1.1.
+- The top's registers spread over 41.7 ps at SS (aim 40 ps). Register group
+  band sits 14.7 ps before the mean at the tree stage, inside half a
+  stage, and one leaf of group 0 is the latest. Sized group roots routed
+  at 34.1 ps in a trial but put the latest tile 20.9 ps after the mean
+  (runs/top-clock-fit-01.rst).
+- Hold buffers from clock imbalance: 90 on the top's register pairs (15.6
+  ps mean difference at FF) and 112 on SRAM paths (8.9 ps).
 - The tile's registers spread over 25.6 ps at SS (aim 25 ps).
-- The top's routed mean lies 18.6 ps after the tree stage's estimate (aim
-  15 ps). The estimate fits the trunk's nets, which carry the rule, and not
-  the other clock nets; a probe with the rule on every clock net raised
-  detailed routing's violations and was stopped.
-- No 4-thread build of release 1.1.1.
+- No 4-thread build of release 1.1.2 (nor of 1.1.1, whose 4-thread build
+  was stopped again in the top's detailed routing).
+- Review rows H3, H6 and H7 (doc/design_review.rst) are open: no step finer
+  than a BUFx12 stage, SRAMs aimed at SS only, and one feed buffer
+  (`weight_sram[3]`) on the northern split's net after the centre was
+  placed.
 - Estimates, under which no check fails, as in 1.0.1. The SRAMs are counted
   at 2.0, 1.2 and 0.8 mW each on top of their views, because the SRAM views
   of the PDK are abstract, so the top's power and its static IR drop are
