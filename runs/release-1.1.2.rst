@@ -65,6 +65,7 @@ top cell area                          3,278.7 um2         3,278.8 um2
 top wire length                        525,733 um          526,936 um
 top IR drop, VDD                       0.466%              0.493%
 top SLVT share                         0.46%               0.52%
+top worst slew at SS                   296.1 ps            292.8 ps
 top worst clock pin slew at TT         47.6 ps             47.7 ps
 top port registers' skew at SS         23.5 ps             23.0 ps
 top hold buffers                       887                 863

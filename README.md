@@ -213,14 +213,13 @@ The figures come from each release's build unless a row names another run.
 | Top size | 15,000 cells estimated | 21,603 at synthesis | 21,360 | 21,360 | 21,360 | sign-off's size |
 | Top setup at SS, placed | WNS no worse than -45 ps | +21.3 ps (runs/top-place-05.rst) | +6.8 ps after placement repair | +6.8 ps after placement repair | +6.8 ps (same placement as 1.1.1) | flow log `resize.log` |
 | Top setup at SS / hold at FF, routed | met | +9.2 / +7.1 ps, both modes | +13.9 / +10.1 ps, both modes | +15.4 / +9.7 ps, both modes | +10.8 / +9.9 ps, both modes | sign-off's slack |
-| Top slew | at most 320 ps on nets, 60 ps at clock pins | 301.6 ps worst at SS, 51.3 ps at the worst clock pin at TT | 297.7 ps, 48.9 ps | 296.1 ps, 47.6 ps | 47.7 ps at the worst clock pin at TT | sign-off's electrical and clocks |
+| Top slew | at most 320 ps on nets, 60 ps at clock pins | 301.6 ps worst at SS, 51.3 ps at the worst clock pin at TT | 297.7 ps, 48.9 ps | 296.1 ps, 47.6 ps | 292.8 ps, 47.7 ps | sign-off's electrical and clocks |
 | Top port registers' skew | at most 44.45 ps | 26.0 ps at SS | 18.5 ps | 23.5 ps | 23.0 ps | sign-off's clocks |
 | Top detailed route | no violation | 0 | 0 | 0 | 0 | sign-off's routing |
 | Top global route | no overflow | none | none | none | none | flow log `grt.log` |
 | Top own region | 54% at start | 54.3% | 54.2% | 54.2% | 54.2% | `make checks` |
 | Top SLVT share | at most 32% | 0.73% | 0.39% | 0.46% | 0.52% | `make checks` |
-| Top clock, designed trunk | tiles' registers within about 20 ps of the top's mean, no root delay chain | tiles -17.6 to +10.5 ps at SS, -42.8 to -20.7 ps at FF; spread 83.0 ps at SS; 3,498 hold buffers; clock power 2.81 mW at SS | tiles +7.5 to +15.3 ps at SS, -17.8 to -11.0 ps at FF; spread 54.8 ps; 1,124 hold buffers; 2.61 mW; no root delay buffer in either | tiles +2.1 to +11.2 ps at SS, -23.9 to -15.5 ps at FF; spread 56.0 ps; 887 hold buffers; 2.57 mW; no root delay buffer | tiles +11.0 to +17.8 ps at SS, -18.7 to -12.6 ps at FF; spread 41.7 ps; 863 hold buffers; 2.74 mW; no root delay buffer | `make clock-fit LEVEL=top` | the clock wire capacitance at which the tree stage's estimate gives the routed registers' mean, from a routed build's `4_1_cts.odb` and SS clock report |
-| `make clock-report LEVEL=top` |
+| Top clock, designed trunk | tiles' registers within about 20 ps of the top's mean, no root delay chain | tiles -17.6 to +10.5 ps at SS, -42.8 to -20.7 ps at FF; spread 83.0 ps at SS; 3,498 hold buffers; clock power 2.81 mW at SS | tiles +7.5 to +15.3 ps at SS, -17.8 to -11.0 ps at FF; spread 54.8 ps; 1,124 hold buffers; 2.61 mW; no root delay buffer in either | tiles +2.1 to +11.2 ps at SS, -23.9 to -15.5 ps at FF; spread 56.0 ps; 887 hold buffers; 2.57 mW; no root delay buffer | tiles +11.0 to +17.8 ps at SS, -18.7 to -12.6 ps at FF; spread 41.7 ps; 863 hold buffers; 2.74 mW; no root delay buffer | `make clock-report LEVEL=top` |
 | Static IR drop | 3% per rail (1% tile, 2% top) | tile 0.39%, top 0.670% VDD and 0.693% VSS | tile 0.30%, top 0.375% VDD and 0.356% VSS | tile 0.30%, top 0.466% VDD and 0.344% VSS | tile 0.30%, top 0.493% VDD | sign-off's ir, with workload activity and the estimated SRAM power |
 | Top DRC and LVS | clean | clean (258 rules), 7 of 7 | the same | the same | the same | sign-off |
 | Top power | no target (aim of 1.1: at most 122.6 mW) | 129.09 mW at TT on the workload | 102.00 mW | 101.95 mW | 102.10 mW | sign-off's power, SRAMs estimated |
@@ -377,6 +376,7 @@ ones in `runs/signoff.csv`. Other targets take `LEVEL=tile` or `LEVEL=top` and
 | `make abstract` | the level's LEF and Liberty (SS, TT, FF), which the top reads for the tile |
 | `make checks` | the project's own checks on both routed levels |
 | `make power-groups` | power by group, hold buffers by the path they pad and the gated registers of both levels, from their sign-off folders |
+| `make clock-fit LEVEL=top` | the clock wire capacitance at which the tree stage's estimate gives the routed registers' mean, from a routed build's `4_1_cts.odb` and SS clock report |
 | `make clock-report LEVEL=top` | the top's clock arrivals at SS and FF: tiles, registers, SRAMs, the worst tile port paths, hold and clock buffers, clock power |
 
 The global-route stage repairs on the routed estimate in up to three passes.
