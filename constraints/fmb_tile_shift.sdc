@@ -6,8 +6,10 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# Every scan flop takes its scan input while shifting.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is held at no value: it switches between the last shift edge and a capture edge and back,
+# so its path into every scan flop's SE pin and every clock gate's test enable is timed against
+# the port budget below, setup at SS and hold at FF. Both the shift and the functional inputs of
+# the scan flops are timed at this mode's period.
 
 # OCV
 set_timing_derate -early 0.95 -cell_delay

@@ -6,17 +6,22 @@ set views $::build_dir/abstract
 file mkdir $views
 
 # write_timing_model would count the clock port's driver into every arc, so the SDC is read
-# without its driving cells.
+# without its driving cells. The views serve both modes, so scan_en is left free, as the shift
+# SDC leaves it: the views then carry its setup and hold into the level's SE and test-enable
+# pins, which the functional SDC's constant would drop. In mode func the level above holds the
+# pin at 0, which disables those arcs again.
 set ::abstract_views 1
 if {$source eq "6_final"} {
     set ::clock_tree_built 1
     read_constraints $::env(FUNC_SDC)
+    unset_case_analysis [get_ports scan_en]
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
     write_spef $views/${::design}_$::corner.spef
     read_spef $views/${::design}_$::corner.spef
 } else {
     read_constraints $::env(FUNC_SDC)
+    unset_case_analysis [get_ports scan_en]
     estimate_parasitics -placement
     file delete $views/${::design}_$::corner.spef
 }

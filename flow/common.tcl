@@ -93,8 +93,10 @@ proc free_scan_enable {} {
 }
 
 # The enable switches only while shifting, where the shift SDCs leave it 4 ns of the 10 ns
-# period in the tile and 6 ns at the top. Timed at 889 ps, its fanout drew a chain of setup
-# buffers in every repair stage, so the flow's sessions drop its setup check. Its hold check stays.
+# period in the tile and 6 ns at the top, and sign-off's shift mode times it into every SE and
+# test-enable pin there. Timed at 889 ps, its fanout drew a chain of setup buffers in every
+# repair stage, so the flow's sessions drop its setup check. Its hold check stays, and the
+# functional SDCs give it the same hold budget (0 ns outside) as the shift SDCs.
 proc relax_scan_enable {} {
     set_false_path -setup -from [get_ports scan_en]
 }

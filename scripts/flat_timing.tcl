@@ -99,22 +99,16 @@ for {set index 0} {$index < $tiles} {incr index} {
 set ::tile_instances [setting REFERENCE_TILES $::tile_instances]
 quiet "reading $sdc" { read_sdc $sdc }
 
-# OpenSTA passes no clock through a clock gate whose test enable is held high, although the
-# cell is then transparent, so in mode shift the gated registers would go untimed. The enable
-# is held high at the scan flops instead of at the port, and low at the gates, whose own
-# enables stay free, which passes the clock as well. The budgets' reference was taken before,
-# as the top's own shift run takes it.
+# In mode shift scan_en is free, as the shift SDC leaves it, so that its paths into every scan
+# flop's SE pin and every clock gate's test enable are timed. A shift SDC that held it would leave
+# them untimed, which fails below.
 if {$mode eq "shift"} {
     set gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*" *]
     set flops [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*" *]
     if {![llength $gates] || ![llength $flops]} {
         fail "no clock gates or scan flops found for mode shift"
     }
-    quiet "moving the shift enable to the scan flops" {
-        unset_case_analysis [get_ports scan_en]
-        set_case_analysis 1 [get_pins -of_objects $flops -filter "lib_pin_name == SE"]
-        set_case_analysis 0 [get_pins -of_objects $gates -filter "lib_pin_name == SE"]
-    }
+    set enable_pins [get_pins -of_objects [concat $flops $gates] -filter "lib_pin_name == SE"]
 }
 
 # Port budgets' reference
@@ -212,6 +206,34 @@ puts $handle ""
 close $handle
 report_checks -path_delay $side -group_path_count 5 -fields {slew capacitance fanout} -digits 1 >> $report
 report_checks -path_delay $side -group_path_count 50 -format end -digits 1 >> $report
+
+# The enable's own paths in mode shift: the worst at each kind of SE pin, and how many are timed
+if {$mode eq "shift"} {
+    set enable_ends 0
+    set enable_worst ""
+    foreach path_end [find_timing_paths -from [get_ports scan_en] -to $enable_pins -path_delay $side \
+                          -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        incr enable_ends
+        set slack [$path_end slack]
+        if {$enable_worst eq "" || $slack < [lindex $enable_worst 0]} {
+            set enable_worst [list $slack [get_full_name [$path_end pin]]]
+        }
+    }
+    set enable_total [llength $enable_pins]
+    if {$enable_ends < $enable_total} {
+        lappend problems "only $enable_ends of $enable_total SE pins have a $check path from scan_en"
+    }
+    if {$enable_worst ne ""} {
+        set handle [open $report a]
+        puts $handle [format "scan_en_%s_wns_ps %s at %s\nscan_en_timed_pins %d of %d\n" $check \
+            [sta::format_time [lindex $enable_worst 0] 1] [lindex $enable_worst 1] $enable_ends $enable_total]
+        close $handle
+        report_checks -from [get_ports scan_en] -to $enable_pins -path_delay $side -fields {slew capacitance fanout} -digits 1 >> $report
+        if {[lindex $enable_worst 0] < 0} {
+            lappend problems "scan_en misses $check by [sta::format_time [lindex $enable_worst 0] 1] ps"
+        }
+    }
+}
 
 set verdict [expr {$worst < 0 || [llength $problems] ? "FAIL" : "PASS"}]
 set note [expr {[llength $problems] ? ", [join $problems {, }]" : ""}]

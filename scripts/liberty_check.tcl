@@ -107,6 +107,7 @@ load_design $::build_dir/6_final.odb
 set ::clock_tree_built 1
 set ::abstract_views 1
 read_constraints $::env(FUNC_SDC)
+unset_case_analysis [get_ports scan_en]
 sta::redirect_string_begin
 read_spef $spef
 set messages [sta::redirect_string_end]
