@@ -151,8 +151,8 @@ The decoder follows the layer through four states.
 =========  =====================================================================
 State      Meaning
 =========  =====================================================================
-idle       no layer is open (after reset, and after a layer's last output beat
-           has been sent)
+idle       no layer is open (after reset, and from the edge after the one at
+           which a layer's last output beat moves)
 setup      a configuration was accepted, no expansion-weight packet yet
 run        at least one expansion-weight packet was accepted, not all of them
 tail       all expansion-weight packets were accepted, outputs are still due
@@ -175,10 +175,13 @@ header and the ``length`` words that follow it, at one word a cycle. Its
 state is unchanged. A configuration that meets a layer in ``tail`` holds the
 stream until the layer's last output beat has been sent, and only then is it
 judged for its length and its fields. The port's skid buffer can still take
-up to two words behind it before ``wgt_ready`` falls.
+up to two words behind its header before ``wgt_ready`` falls.
 
 Scales and projection weights may be sent several times in ``setup``, and the
-last write of an entry holds. An expansion-weight packet waits, with
+last write of an entry holds. The scale table and projection banks keep each
+entry until it is written again, also across layers. After a reset they are
+undefined, and every entry that a layer reads must have been written since the
+reset. An expansion-weight packet waits, with
 ``wgt_ready`` low, until one of the two weight buffers is free.
 
 The decoder takes a scale word at most every fourth cycle, since the scale
@@ -186,11 +189,16 @@ table is written one entry a cycle.
 
 The decoder reads a header in the cycle after its transfer at the earliest,
 and later while the packet ahead of it is still being written or discarded.
+The decoder spends four cycles on each scale word and one on each other
+payload word (an expansion word once its buffer is free), and reads a header
+in the cycle after the later of its transfer and its take of the last word
+ahead. A configuration that waited in tail is read in the cycle after
+``stat_busy`` falls.
 ``stat_error`` rises at the edge after the decoder reads the header of a
 packet that it discards. ``stat_busy`` rises at the edge after the decoder
-reads an accepted configuration and falls at the edge at which the layer's last
-output beat moves. ``out_data`` changes only at an edge after which
-``out_valid`` is high, and it therefore keeps the last beat while
+reads an accepted configuration and falls at the edge after the one at which
+the layer's last output beat moves. Outside a reset, ``out_data`` changes only
+at an edge after which ``out_valid`` is high, and it therefore keeps the last beat while
 ``out_valid`` is low.
 
 Activation rows
@@ -229,6 +237,8 @@ Port                               From the cycle after A              After R
                                                                        moves at R + 4
 ``act_ready``                      low                                 high once a layer is open and takes rows
 ``out_valid``                      low                                 high once a beat is ready
+``out_data``                       may change at A and A + 1 while     as the layer protocol sets it
+                                   ``out_valid`` is low
 ``stat_busy``, ``stat_error``      low                                 as the layer protocol sets them
 =================================  ==================================  ==================================================
 

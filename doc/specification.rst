@@ -139,6 +139,7 @@ Event                                     Cycle
 Last projection word of the drain (L)     D + 4n + 3
 First ``rd_sel`` of the readout           L + 5 = D + 4n + 8, at the earliest
 Last ``rd_sel`` of the readout            D + 4n + 135, at the earliest
+First drain of the next strip             D + 4n + 139, at the earliest
 ========================================  ===============================================
 
 Worked example
@@ -159,11 +160,12 @@ Cycle    Event
 108      last projection word of the strip (L)
 113      first ``rd_sel`` of the readout
 121      last MAC of the next strip's pass 0, its shadows are loaded and wait
-240      last ``rd_sel`` of the readout, and the earliest start of the next strip's first drain
+240      last ``rd_sel`` of the readout
+244      the next strip's first drain starts
 =======  ==============================================================================
 
 The weights and rows are taken to be ready whenever a pass may start. From
-then on a strip takes 203 cycles, and the array runs at about 23% of its peak
+then on a strip takes 207 cycles, and the array runs at about 23% of its peak
 on this shape. The drains and the readout set the pace, not the MACs.
 
 This shape shows why the tile takes values only under ``dr_valid``. A tile
@@ -185,9 +187,9 @@ its peak, times the partial-pass ceiling of 128 / 130.
 The readout window after a strip is 9 x Cin - 4n cycles, from the end of the
 last drain to the earliest start of the next strip's first drain. At Cin = 32
 it is 9 x 32 - 52 = 236 cycles when the last drain is full, and 244 in the
-workload, whose last drain has 11 values. The readout needs 135 of them, which
-leaves at least 101 spare. With a full last drain the readout holds the next
-drain only when 9 x Cin is below 187, that is for Cin of 20 or less.
+workload, whose last drain has 11 values. The readout needs 139 of them, which
+leaves at least 97 spare. With a full last drain the readout holds the next
+drain only when 9 x Cin is below 191, that is for Cin of 21 or less.
 
 Back-pressure and layer boundaries
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -718,8 +720,10 @@ in reset. The resulting port timing is given in the interface specification
 A reset clears every control state, the decoder's state and counters, the
 layer registers, the row complete flags, the buffer flags and ``stat_error``,
 and drops any partial packet, row or output beat. SRAM contents, shadows,
-accumulators and projection sums are undefined after it, so the design must
-not read a scale or projection word that the layer has not written.
+accumulators and projection sums are undefined after it. The scale table and
+projection banks keep each entry until it is written again, also across
+layers, so the design must not read a scale or projection word that has not
+been written since the reset.
 
 Modes
 -----
@@ -892,7 +896,8 @@ Throughput
 ~~~~~~~~~~
 
 The sustained workload must run at 95% of the peak or more. Throughput is
-counted from the first input beat to the last output beat, as useful
+counted from the first input beat to the last output beat, both cycles
+included, as useful
 expansion MACs (H x W x E x Cin x 9) over 8 x EXP_PES times the cycles.
 For the sustained workload the weight stream is the bottleneck, because every
 pass needs a 289-word packet. We estimate the cycles as the stream time plus
@@ -921,13 +926,13 @@ Expansion buffer words               9 x Cin, at most 504                       
 Projection words (64 bit)            4 x E, at most 512                          512
 Scale entries                        E + 32, at most 160                         256
 Drain hidden behind a pass           9 x Cin at least 4 x EXP_PES                Cin of 6 or more at 13
-Readout window                       9 x Cin - 4n at least 135                   244 in the workload
+Readout window                       9 x Cin - 4n at least 139                   244 in the workload
 Tile requantizer                     one value every four cycles                 three stages
 Output requantizer                   two values a cycle                          two lanes, three stages
 ===================================  ==========================================  ===================
 
 Below Cin = 6 a pass is shorter than a drain and the array runs at
-9 x Cin / (4 x EXP_PES) of its peak at most. Below Cin = 21 (with a full last
+9 x Cin / (4 x EXP_PES) of its peak at most. Below Cin = 22 (with a full last
 pass) the readout holds the next strip as well. Both are accepted, because
 only the sustained workload carries a throughput target.
 
