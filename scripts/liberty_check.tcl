@@ -191,14 +191,23 @@ proc clock_figures {} {
 # The block's own share of the worst port path, as write_timing_model defines it: for an input
 # the setup or hold value that the port needs against the clock pin, for an output the arrival
 # after the clock pin's edge.
+# Only the arcs against the clock are compared, so a path from an input port to an output port
+# (scan_en through the top's scan_out gates) is passed over. Its combinational arc is not compared.
 proc port_path {from to side} {
-    set options [list -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+    set options [list -path_delay $side -group_path_count 100000 -endpoint_path_count 4 -unique_paths_to_endpoint]
     if {$from ne ""} {
         lappend options -from $from
     } else {
         lappend options -to $to
     }
-    set path_end [lindex [find_timing_paths {*}$options] 0]
+    set path_end ""
+    foreach candidate [find_timing_paths {*}$options] {
+        set start_pin [[[$candidate path] start_path] pin]
+        if {![$start_pin is_top_level_port] || ![[$candidate pin] is_top_level_port]} {
+            set path_end $candidate
+            break
+        }
+    }
     if {$path_end eq ""} {
         fail "no $side path [expr {$from ne "" ? "from" : "to"}] [get_full_name [lindex [concat $from $to] 0]]"
     }
