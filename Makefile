@@ -436,18 +436,20 @@ ci:
 # Each level goes to GDS and its views, the sign-off command judges it in a folder of its own,
 # and the project's own checks follow. The tile's sign-off runs beside the top's flow, and the
 # top's beside the clock report and the own checks; each writes its log in build/signoff and
-# the log is shown when it ends. Every step runs, and the target fails if any failed.
+# the log is shown when it ends. The top's sign-off reads the tile's verdict and power, so it
+# starts only once the tile's has ended, which matters where the top's flow has nothing to
+# build. Every step runs, and the target fails if any failed.
 signoff:
 	@status=0; mkdir -p build/signoff; \
 	$(LEVEL_MAKE) LEVEL=tile THREADS=$(THREADS) final views || exit 1; \
 	$(SIGNOFF) run signoff/fmb_tile.toml --out build/signoff/fmb_tile -j $(THREADS) $(SIGNOFF_ARGS) \
 		> build/signoff/fmb_tile.log 2>&1 & tile=$$!; \
 	$(LEVEL_MAKE) LEVEL=top THREADS=$(THREADS) final views || { wait $$tile; exit 1; }; \
+	wait $$tile || status=1; cat build/signoff/fmb_tile.log; \
 	$(SIGNOFF) run signoff/fmb_top.toml --out build/signoff/fmb_top -j $(THREADS) $(SIGNOFF_ARGS) \
 		> build/signoff/fmb_top.log 2>&1 & top=$$!; \
 	$(LEVEL_MAKE) LEVEL=top clock-report || status=1; \
 	THREADS=$(THREADS) scripts/run_checks.sh || status=1; \
-	wait $$tile || status=1; cat build/signoff/fmb_tile.log; \
 	wait $$top || status=1; cat build/signoff/fmb_top.log; \
 	$(MAKE) power-groups || status=1; \
 	exit $$status
