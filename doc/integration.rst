@@ -18,7 +18,9 @@ the top's registers' mean at 431.3 ps at SS and 292.4 ps at FF as signed
 off, spread over 407.9 to 449.7 ps at SS, each tile's registers 11.0 to
 17.8 ps after that mean at SS and 12.6 to 18.7 ps before it at FF, and the
 port registers within 23.0 ps of the mean. The clock arcs below are release
-1.1.1's.
+1.1.1's. Release 1.2 (runs/release-1.2.rst) times ``scan_en`` in mode
+``shift`` and carries its arcs in the views, with release 1.1.2's layout.
+Its figures are named release-1.2 below.
 
 Views
 -----
@@ -292,6 +294,25 @@ SS and hold at FF at both levels in their sign-off, and a simulation of the
 routed netlists shifts a pattern through all 18 chains and 23,335 flops
 intact (``make checks``, release-1.1.1).
 
+``scan_en`` may change up to 4 ns after any edge in mode ``shift``, like
+every other port, so the NPU can lower it for a capture edge and raise it
+again within one 10 ns cycle. Its buffer trees are built for slew only and
+take about 4.0 ns from the engine's pin to the farthest tile pin at SS, and
+0.8 ns more inside a tile. Sign-off times it at both levels into the SE pin
+of every scan flop and the test enable of every clock gate (24,040 pins in
+all), and the flat check across both levels gives these slacks
+(release-1.2):
+
+===========  ======  ================================================  ==========
+Check        Corner  Worst pin                                         Slack (ps)
+===========  ======  ================================================  ==========
+setup        SS      ``u_tile3/expansion[10].pe.accumulator[16]/SE``   1,025.6
+hold         FF      ``stat_busy/SE``                                  28.2
+===========  ======  ================================================  ==========
+
+In mode ``func`` the pin must be held low, and its Liberty arcs are then
+disabled by that constant.
+
 Power
 -----
 
@@ -354,9 +375,12 @@ What was not checked
 
 - The outputs' earliest arrivals, which the Liberty cannot carry. The
   difference is given under Port budgets.
-- Scan shift in the Liberty. The model is the functional mode's, so
-  ``scan_en`` and ``scan_out`` have no arcs and ``scan_in`` has hold arcs
-  only. The shift mode is timed in each level's sign-off.
+- Scan shift in the Liberty. The model is the functional mode's with
+  ``scan_en`` left free, so ``scan_en`` has setup and hold arcs, each
+  ``scan_out`` a combinational arc from ``scan_en`` beside its clock arc,
+  and ``scan_in`` hold arcs only. The Liberty check compares the clock arcs
+  only, not the combinational ones. The shift mode is timed in each level's
+  sign-off.
 - The SRAMs' timing at SS and FF. Their typical view stands in at every
   corner (see Views), so the slack of every path into or out of an SRAM is
   an estimate. The top's worst setup path (+15.4 ps at SS, release-1.1.1)

@@ -669,9 +669,14 @@ come about 20 ps early there (21 to 34 ps routed). With the OCV derate on each
 side, a tile port path whose clocks part at the centre carries about 29 ps of
 setup pessimism at SS, against about 48 ps with the builder's tree, whose
 paths parted at the first buffer after the clock pin. Scan shift uses the same
-tree in mode ``shift``, where only hold matters. The repair stages leave
-``scan_en`` free, so the shift paths get their hold repaired with the
-functional ones.
+tree in mode ``shift``, at 10 ns. There ``scan_en`` is free, because it
+changes between the last shift edge and a capture edge and back, and its
+paths into every scan flop's SE pin and every clock gate's test enable are
+timed against the shift budget. That leaves it 6 ns at the top and 4 ns in
+the tile, far more than its buffer tree takes, so the repair stages time
+only its hold. They leave ``scan_en`` free, and the functional budgets give
+it the same 0 ps of hold outside, so its hold and that of the shift paths
+are repaired with the functional ones.
 
 The tile's ports are registered (see the interface specification, section
 Tile ports), and the path that sets the frequency is the accumulator loop of
@@ -728,12 +733,12 @@ been written since the reset.
 Modes
 -----
 
-=======  ==========  ================================================================
+=======  ==========  ================================================================================
 Mode     ``clk``     Conditions
-=======  ==========  ================================================================
+=======  ==========  ================================================================================
 func     889 ps      ``scan_en`` low
-shift    10 ns       ``scan_en`` high, chains shift one bit a cycle
-=======  ==========  ================================================================
+shift    10 ns       ``scan_en`` high while the chains shift one bit a cycle, low at a capture edge
+=======  ==========  ================================================================================
 
 Every flop is a scan flop. The tiles' chains and the top's own (see the
 interface specification, section Parameters) are all brought out to the west

@@ -75,3 +75,6 @@ top-clock-fit-01-roots,fmb_top,EXP_PES 13,5_2_route,,,,0,0,,,
 release-1.1.2,fmb_tile,EXP_PES 13,signoff,44.5,0.0,10.0,,0,3457.7,61.1,0.18
 release-1.1.2,fmb_top,EXP_PES 13,5_1_grt,3.2,,2.6,0,,,,
 release-1.1.2,fmb_top,EXP_PES 13,signoff,10.8,0.0,9.9,0,0,3278.8,,0.52
+release-1.2,fmb_tile,EXP_PES 13,signoff,44.5,0.0,10.0,,0,3457.7,61.1,0.18
+release-1.2,fmb_top,EXP_PES 13,5_1_grt,3.2,,2.6,0,,,,
+release-1.2,fmb_top,EXP_PES 13,signoff,10.8,0.0,9.9,0,0,3278.8,,0.52
