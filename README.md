@@ -14,6 +14,38 @@ design, and the interface (`doc/interface.rst`) lists every port.
 
 <img src="runs/release-1.1.2_top_routed.png" width="260" alt="routed top: eight tiles beside the SRAM spine">
 
+## Release 1.2
+
+This is release 1.2 of the engine, commit 2216a59. It times `scan_en` in
+mode `shift`. Up to release 1.1.2 both levels' shift SDCs held the pin at 1,
+so no signed-off mode timed it into the SE pins of the 23,335 scan flops or
+the test enables of the clock gates. Now it is left free there, against the
+interface's 4 ns shift budget, and the views carry its arcs
+(runs/scan-enable-01.rst):
+
+| `scan_en` in mode `shift` | Release 1.1.2 | Release 1.2 |
+|---|---|---|
+| endpoints from `scan_en`, top / tile | none | 2,856 / 2,649 |
+| worst setup at SS, top / tile | not timed | +1,108.9 / +3,070.1 ps |
+| worst hold at FF, top / tile | not timed | +29.2 / +27.4 ps |
+| flat check, SE pins timed | none (the check held them) | 24,040 of 24,040, +1,025.6 / +28.2 ps |
+
+The layout, and with it every other figure, is release 1.1.2's. Both levels
+give `SIGNOFF PASS` (tile 27 checks, top 29), the own checks pass, 10 of
+10, and the views pass their Liberty and pin-order checks. The figures are
+recorded in runs/signoff.csv (commit 3ab125c).
+
+The release was not built by one uninterrupted `make signoff`
+(runs/release-1.2.rst). The build of commit 0748021 from an empty folder
+ran every stage once and stopped at the top's Liberty check, which had
+compared the new path from `scan_en` through a `scan_out` gate with a clock
+arc (mended in 2419b37). Run again in the same folder, `make signoff` built
+nothing, and the top's sign-off started while the tile's was still
+rewriting its folder, so it failed `levels` (mended in 2216a59). The top's
+sign-off was then run alone by the same command line. Commits 2419b37 and
+2216a59 change no input of any stage. A clean build of 2216a59 is still to
+be run.
+
 ## Release 1.1.2
 
 This is release 1.1.2 of the engine, commit 719d2ce. Its figures come from
@@ -24,8 +56,9 @@ of release 1.1.1 (family 6, model 85, 15 cores), which took 4 h 27 min
 checks and the top with 29, with the locked limits compared, and the run
 wrote its figures to runs/signoff.csv (commit 74bc67c). The project's own checks pass, 10 of 10, and `make
 views` rebuilt the hand-off views of both levels with their Liberty and
-pin-order checks. The commits after 719d2ce change only documents, run
-records, the recorded figures, the layout pictures and the pending list.
+pin-order checks. The commits after 719d2ce up to release 1.2 change only
+documents, run records, the recorded figures, the layout pictures and the
+pending list.
 
 Release 1.1.2 changes only the top's tree stage, with the RTL, testbench,
 SDCs, floorplans, limits and tile flow of release 1.1.1. The reasons come
@@ -177,16 +210,16 @@ commit is checked out first:
 
 | Release | Commit | Figures recorded in | Commands | Record |
 |---|---|---|---|---|
+| 1.2 | 2216a59 | 3ab125c | `git checkout 2216a59`, `git checkout 3ab125c -- runs/signoff.csv`, `make signoff THREADS=8` | runs/release-1.2.rst |
 | 1.1.2 | 719d2ce | 74bc67c | `git checkout 719d2ce`, `git checkout 74bc67c -- runs/signoff.csv`, `make signoff THREADS=8` | runs/release-1.1.2.rst |
 | 1.1.1 | 55830ce | 9ac6b19 | `git checkout 55830ce`, `git checkout 9ac6b19 -- runs/signoff.csv`, `make signoff THREADS=8` | runs/release-1.1.1.rst |
 | 1.1 | 6b4b7cd | 8860611 | `git checkout 6b4b7cd`, `git checkout 8860611 -- runs/signoff.csv`, `make signoff THREADS=8` | runs/release-1.1.rst |
 | 1.0.1 | 50c8072 | b4b4be2 | `git checkout 50c8072`, `git checkout b4b4be2 -- runs/signoff.csv`, `make signoff THREADS=8` | runs/release-1.0.1.rst |
 | 1.0 | 1588692 | 1588692 | `git checkout 1588692`, `make signoff THREADS=8` | runs/release-1.0.rst |
 
-Up to this README, the commits on main after 719d2ce change only documents,
-run records, the recorded figures, pictures and the pending list, so `make
-signoff THREADS=8` on main builds release 1.1.2 and compares it with its
-own figures. A release build adds `SIGNOFF_ARGS=--record`, which writes the
+Up to this README, the commits on main after 2216a59 change only documents,
+run records, the recorded figures and the pending list, so `make signoff
+THREADS=8` on main builds release 1.2 and compares it with its own figures. A release build adds `SIGNOFF_ARGS=--record`, which writes the
 figures instead of comparing them. Run again without it on release 1.1.1's
 build folder, with the figures of commit 9ac6b19, sign-off passed both
 levels with `record` compared (tile 28 checks, top 30;
@@ -198,41 +231,50 @@ the top's global-route gate (below).
 
 The figures come from each release's build unless a row names another run.
 
-| Target | Specification | release 1.0.1 | release 1.1 | release 1.1.1 | release 1.1.2 | Run |
-|---|---|---|---|---|---|---|
-| Throughput, sustained workload | at least 95% of peak MACs | 97.18% (93,379 cycles) | 97.18% (93,379 cycles) | 97.18% (93,379 cycles) | 97.18% (93,379 cycles) | testbench `+test=workload` in the top's sign-off |
-| Testbench, bit-exact against the model | every run | 9 of 9 runs pass, on RTL and on both levels' netlists | the same | the same | the same | sign-off's bench and gatesim |
-| Mutants, coverage | 26 of 30 mutants caught, and 14 of 20 in control logic, with 90% of lines and branches | top 30 of 30 and 20 of 20, 100% of lines, 99.65% of branches; tile 29 of 30 and 16 of 20, 100% and 96.9% | the same | the same | the same | sign-off's mutants and coverage |
-| Tile size | 26,000 cells estimated | 26,538 at synthesis, EXP_PES 13 | 26,538 | 26,538 | 26,538 | sign-off's size |
-| Tile setup at SS / hold at FF, routed | met | +44.1 / +8.3 ps, both modes | +44.5 / +10.0 ps, both modes | +44.5 / +10.0 ps, both modes | +44.5 / +10.0 ps, both modes | sign-off's slack |
-| Tile detailed route, DRC, LVS | no violation | 0, clean, clean | 0, clean, clean | 0, clean, clean | 0, clean, clean | sign-off |
-| Tile SLVT share | at most 32% | 0.24% | 0.18% | 0.18% | 0.18% | `make checks` |
-| Tile utilization | 58% at start | 57.9% start, 61.9% routed | 57.9% start, 61.1% routed | 57.9% start, 61.1% routed | 57.9% start, 61.1% routed | `make checks`, sign-off's placement |
-| Tile clock, own tree | shallower than the builder's (190.7 ps, runs/tile-cts-02.rst) | 144.4 ps mean at SS, 37.5 ps spread, 110 buffers | 140.8 ps mean, 25.6 ps spread, 112 buffers | the same as 1.1 (its flow is unchanged) | the same as 1.1 | sign-off's clocks, `make power-groups` |
-| Tile sign-off | SIGNOFF PASS | PASS, 27 checks, 7.697 mW at TT, IR drop 0.39% | PASS, 27 checks, 7.631 mW, IR drop 0.30% | PASS, 27 checks, 7.631 mW, IR drop 0.30% | PASS, 27 checks, 7.631 mW, IR drop 0.30% | sign-off |
-| Top size | 15,000 cells estimated | 21,603 at synthesis | 21,360 | 21,360 | 21,360 | sign-off's size |
-| Top setup at SS, placed | WNS no worse than -45 ps | +21.3 ps (runs/top-place-05.rst) | +6.8 ps after placement repair | +6.8 ps after placement repair | +6.8 ps (same placement as 1.1.1) | flow log `resize.log` |
-| Top setup at SS / hold at FF, routed | met | +9.2 / +7.1 ps, both modes | +13.9 / +10.1 ps, both modes | +15.4 / +9.7 ps, both modes | +10.8 / +9.9 ps, both modes | sign-off's slack |
-| Top slew | at most 320 ps on nets, 60 ps at clock pins | 301.6 ps worst at SS, 51.3 ps at the worst clock pin at TT | 297.7 ps, 48.9 ps | 296.1 ps, 47.6 ps | 292.8 ps, 47.7 ps | sign-off's electrical and clocks |
-| Top port registers' skew | at most 44.45 ps | 26.0 ps at SS | 18.5 ps | 23.5 ps | 23.0 ps | sign-off's clocks |
-| Top detailed route | no violation | 0 | 0 | 0 | 0 | sign-off's routing |
-| Top global route | no overflow | none | none | none | none | flow log `grt.log` |
-| Top own region | 54% at start | 54.3% | 54.2% | 54.2% | 54.2% | `make checks` |
-| Top SLVT share | at most 32% | 0.73% | 0.39% | 0.46% | 0.52% | `make checks` |
-| Top clock, designed trunk | tiles' registers within about 20 ps of the top's mean, no root delay chain | tiles -17.6 to +10.5 ps at SS, -42.8 to -20.7 ps at FF; spread 83.0 ps at SS; 3,498 hold buffers; clock power 2.81 mW at SS | tiles +7.5 to +15.3 ps at SS, -17.8 to -11.0 ps at FF; spread 54.8 ps; 1,124 hold buffers; 2.61 mW; no root delay buffer in either | tiles +2.1 to +11.2 ps at SS, -23.9 to -15.5 ps at FF; spread 56.0 ps; 887 hold buffers; 2.57 mW; no root delay buffer | tiles +11.0 to +17.8 ps at SS, -18.7 to -12.6 ps at FF; spread 41.7 ps; 863 hold buffers; 2.74 mW; no root delay buffer | `make clock-report LEVEL=top` |
-| Static IR drop | 3% per rail (1% tile, 2% top) | tile 0.39%, top 0.670% VDD and 0.693% VSS | tile 0.30%, top 0.375% VDD and 0.356% VSS | tile 0.30%, top 0.466% VDD and 0.344% VSS | tile 0.30%, top 0.493% VDD | sign-off's ir, with workload activity and the estimated SRAM power |
-| Top DRC and LVS | clean | clean (258 rules), 7 of 7 | the same | the same | the same | sign-off |
-| Top power | no target (aim of 1.1: at most 122.6 mW) | 129.09 mW at TT on the workload | 102.00 mW | 101.95 mW | 102.10 mW | sign-off's power, SRAMs estimated |
-| Top sign-off | SIGNOFF PASS | PASS, 29 checks | PASS, 29 checks | PASS, 29 checks | PASS, 29 checks | sign-off |
-| Flat timing across the levels | met | func SS +9.2, func FF +7.1, shift SS +1,796.1, shift FF +7.1 ps | +13.9, +10.0, +1,755.4, +10.0 ps | +14.7, +9.7, +1,755.5, +7.7 ps | +10.8, +9.9, +1,755.6, +7.4 ps | `scripts/flat_timing.sh` in `make checks` |
-| Scan shift, scan ports, four-state reset | pass | pass at both levels (18 chains and 23,335 flops at the top) | the same | the same | the same | `make checks` |
-| Thread count | the same result at 8 and 4 threads | whole flow at 4 threads gave the release's outputs (runs/grt-repeat-02.rst) | both levels' final DEF, netlists, reports, LEF and Liberty identical at 4 threads | not run at 4 threads (4-thread build stopped) | not run at 4 threads | runs/release-1.1.rst, runs/release-1.1.1.rst |
+| Target | Specification | release 1.0.1 | release 1.1 | release 1.1.1 | release 1.1.2 | release 1.2 | Run |
+|---|---|---|---|---|---|---|---|
+| Throughput, sustained workload | at least 95% of peak MACs | 97.18% (93,379 cycles) | 97.18% (93,379 cycles) | 97.18% (93,379 cycles) | 97.18% (93,379 cycles) | the same | testbench `+test=workload` in the top's sign-off |
+| Testbench, bit-exact against the model | every run | 9 of 9 runs pass, on RTL and on both levels' netlists | the same | the same | the same | the same | sign-off's bench and gatesim |
+| Mutants, coverage | 26 of 30 mutants caught, and 14 of 20 in control logic, with 90% of lines and branches | top 30 of 30 and 20 of 20, 100% of lines, 99.65% of branches; tile 29 of 30 and 16 of 20, 100% and 96.9% | the same | the same | the same | the same | sign-off's mutants and coverage |
+| Tile size | 26,000 cells estimated | 26,538 at synthesis, EXP_PES 13 | 26,538 | 26,538 | 26,538 | the same | sign-off's size |
+| Tile setup at SS / hold at FF, routed | met | +44.1 / +8.3 ps, both modes | +44.5 / +10.0 ps, both modes | +44.5 / +10.0 ps, both modes | +44.5 / +10.0 ps, both modes | the same | sign-off's slack |
+| Tile detailed route, DRC, LVS | no violation | 0, clean, clean | 0, clean, clean | 0, clean, clean | 0, clean, clean | the same | sign-off |
+| Tile SLVT share | at most 32% | 0.24% | 0.18% | 0.18% | 0.18% | the same | `make checks` |
+| Tile utilization | 58% at start | 57.9% start, 61.9% routed | 57.9% start, 61.1% routed | 57.9% start, 61.1% routed | 57.9% start, 61.1% routed | the same | `make checks`, sign-off's placement |
+| Tile clock, own tree | shallower than the builder's (190.7 ps, runs/tile-cts-02.rst) | 144.4 ps mean at SS, 37.5 ps spread, 110 buffers | 140.8 ps mean, 25.6 ps spread, 112 buffers | the same as 1.1 (its flow is unchanged) | the same as 1.1 | the same | sign-off's clocks, `make power-groups` |
+| Tile sign-off | SIGNOFF PASS | PASS, 27 checks, 7.697 mW at TT, IR drop 0.39% | PASS, 27 checks, 7.631 mW, IR drop 0.30% | PASS, 27 checks, 7.631 mW, IR drop 0.30% | PASS, 27 checks, 7.631 mW, IR drop 0.30% | the same | sign-off |
+| Top size | 15,000 cells estimated | 21,603 at synthesis | 21,360 | 21,360 | 21,360 | the same | sign-off's size |
+| Top setup at SS, placed | WNS no worse than -45 ps | +21.3 ps (runs/top-place-05.rst) | +6.8 ps after placement repair | +6.8 ps after placement repair | +6.8 ps (same placement as 1.1.1) | the same | flow log `resize.log` |
+| Top setup at SS / hold at FF, routed | met | +9.2 / +7.1 ps, both modes | +13.9 / +10.1 ps, both modes | +15.4 / +9.7 ps, both modes | +10.8 / +9.9 ps, both modes | the same | sign-off's slack |
+| Top slew | at most 320 ps on nets, 60 ps at clock pins | 301.6 ps worst at SS, 51.3 ps at the worst clock pin at TT | 297.7 ps, 48.9 ps | 296.1 ps, 47.6 ps | 292.8 ps, 47.7 ps | the same | sign-off's electrical and clocks |
+| Top port registers' skew | at most 44.45 ps | 26.0 ps at SS | 18.5 ps | 23.5 ps | 23.0 ps | the same | sign-off's clocks |
+| Top detailed route | no violation | 0 | 0 | 0 | 0 | the same | sign-off's routing |
+| Top global route | no overflow | none | none | none | none | the same | flow log `grt.log` |
+| Top own region | 54% at start | 54.3% | 54.2% | 54.2% | 54.2% | the same | `make checks` |
+| Top SLVT share | at most 32% | 0.73% | 0.39% | 0.46% | 0.52% | the same | `make checks` |
+| Top clock, designed trunk | tiles' registers within about 20 ps of the top's mean, no root delay chain | tiles -17.6 to +10.5 ps at SS, -42.8 to -20.7 ps at FF; spread 83.0 ps at SS; 3,498 hold buffers; clock power 2.81 mW at SS | tiles +7.5 to +15.3 ps at SS, -17.8 to -11.0 ps at FF; spread 54.8 ps; 1,124 hold buffers; 2.61 mW; no root delay buffer in either | tiles +2.1 to +11.2 ps at SS, -23.9 to -15.5 ps at FF; spread 56.0 ps; 887 hold buffers; 2.57 mW; no root delay buffer | tiles +11.0 to +17.8 ps at SS, -18.7 to -12.6 ps at FF; spread 41.7 ps; 863 hold buffers; 2.74 mW; no root delay buffer | the same | `make clock-report LEVEL=top` |
+| Static IR drop | 3% per rail (1% tile, 2% top) | tile 0.39%, top 0.670% VDD and 0.693% VSS | tile 0.30%, top 0.375% VDD and 0.356% VSS | tile 0.30%, top 0.466% VDD and 0.344% VSS | tile 0.30%, top 0.493% VDD | the same | sign-off's ir, with workload activity and the estimated SRAM power |
+| Top DRC and LVS | clean | clean (258 rules), 7 of 7 | the same | the same | the same | the same | sign-off |
+| Top power | no target (aim of 1.1: at most 122.6 mW) | 129.09 mW at TT on the workload | 102.00 mW | 101.95 mW | 102.10 mW | the same | sign-off's power, SRAMs estimated |
+| Top sign-off | SIGNOFF PASS | PASS, 29 checks | PASS, 29 checks | PASS, 29 checks | PASS, 29 checks | the same | sign-off |
+| Flat timing across the levels | met | func SS +9.2, func FF +7.1, shift SS +1,796.1, shift FF +7.1 ps | +13.9, +10.0, +1,755.4, +10.0 ps | +14.7, +9.7, +1,755.5, +7.7 ps | +10.8, +9.9, +1,755.6, +7.4 ps | +10.8, +9.9, +1,025.6, +9.9 ps, with `scan_en` timed in mode shift | `scripts/flat_timing.sh` in `make checks` |
+| Scan enable in mode shift | every SE and test-enable pin within the 4 ns port budget, setup at SS and hold at FF | not timed | not timed | not timed | not timed | top +1,108.9 / +29.2 ps, tile +3,070.1 / +27.4 ps | sign-off's slack, mode shift |
+| Scan shift, scan ports, four-state reset | pass | pass at both levels (18 chains and 23,335 flops at the top) | the same | the same | the same | the same | `make checks` |
+| Thread count | the same result at 8 and 4 threads | whole flow at 4 threads gave the release's outputs (runs/grt-repeat-02.rst) | both levels' final DEF, netlists, reports, LEF and Liberty identical at 4 threads | not run at 4 threads (4-thread build stopped) | not run at 4 threads | not run at 4 threads (the 4-thread build of 1.1.2 unfinished when released) | runs/release-1.1.rst, runs/release-1.1.1.rst |
 
 The RTL was frozen at commit cc71cbf for releases 1.0 and 1.0.1. Release
 1.1 changes it once, in commit 8d4c4d7, for the SRAM clock gates, with the
 reason from runs/power-hold-01.rst.
 
-The flows of releases 1.1.1 and 1.1.2 change no RTL.
+The flows of releases 1.1.1, 1.1.2 and 1.2 change no RTL.
+
+Closed in release 1.2 (runs/release-1.2.rst, runs/scan-enable-01.rst):
+
+- `scan_en` is timed in mode `shift` at both levels and in the flat check,
+  into the SE pin of every scan flop and the test enable of every clock
+  gate, setup at SS and hold at FF, and meets the 4 ns budget. The flow's
+  `relax_scan_enable`, which drops the enable's setup in the repair
+  stages, now names the budget that the shift SDCs set.
 
 Closed in release 1.1.2 (runs/release-1.1.2.rst):
 
@@ -256,8 +298,12 @@ Closed in release 1.1.2 (runs/release-1.1.2.rst):
   (`doc/integration.rst`) give release 1.1.1's figures where they were not
   measured again for 1.1.2.
 
-Open. The first four items are misses or unrun checks, each with a row in
+Open. The first five items are misses or unrun checks, each with a row in
 `signoff/pending`; the others have no miss under them:
+
+- Release 1.2 was not built by one uninterrupted `make signoff` from an
+  empty folder: its build stopped at the top's Liberty check and its
+  sign-off was finished as runs/release-1.2.rst describes.
 
 - The top's registers spread over 41.7 ps at SS (aim 40 ps). Register group
   band sits 14.7 ps before the mean at the tree stage, inside half a
@@ -267,8 +313,10 @@ Open. The first four items are misses or unrun checks, each with a row in
 - Hold buffers from clock imbalance: 90 on the top's register pairs (15.6
   ps mean difference at FF) and 112 on SRAM paths (8.9 ps).
 - The tile's registers spread over 25.6 ps at SS (aim 25 ps).
-- No 4-thread build of release 1.1.2 (nor of 1.1.1, whose 4-thread build
-  was stopped again in the top's detailed routing).
+- No finished 4-thread build of release 1.1.2 or 1.2. A 4-thread build of
+  release 1.1.2 gave the tile's DEF, netlist, SPEF and LEF of the 8-thread
+  build and the same placed and tree databases at the top, and had not
+  finished the top when release 1.2 was recorded.
 - Review rows H3, H6 and H7 (doc/design_review.rst) are open: no step finer
   than a BUFx12 stage, SRAMs aimed at SS only, and one feed buffer
   (`weight_sram[3]`) on the northern split's net after the centre was
@@ -281,6 +329,11 @@ Open. The first four items are misses or unrun checks, each with a row in
   estimate as well (`doc/integration.rst`, section What was not checked).
 - The top's functional SDC keeps one exception, the setup of `scan_in`,
   whose structure `scripts/check_scan_ports.tcl` proves on each level.
+- `scan_en`'s trees are strings of buffers built for slew only, so the
+  top's enable meets its shift budget with about 1.1 ns to spare at SS.
+  The Liberty check compares the views' clock arcs, not their new
+  combinational arcs from `scan_en` to `scan_out`, and no simulation
+  changes `scan_en` between shift and capture.
 - In `flow/eco_procs.tcl`, `buffer_far_pins` repeats the eleven lines of
   `buffer_clock_pin` that place a buffer and move pins to its net. They
   were left as they are, since merging them would change the inputs of
@@ -356,8 +409,9 @@ The whole sign-off is
 
 which takes each level to GDS and its views and runs `signoff run` on it, each
 in a folder under `build/signoff/` with its log beside it. The tile's sign-off
-runs while the top is built, and the top's while the clock report and the
-project's own checks run (`scripts/run_checks.sh`, summary in
+runs while the top is built, and the top's, which reads the tile's verdict
+and power, starts once the tile's has ended. The clock report and the
+project's own checks run beside it (`scripts/run_checks.sh`, summary in
 `build/checks/summary.txt`), and `make power-groups` follows. It took
 4 h 11 min on 8 threads on an Intel Xeon at 2.00 GHz (runs/release-1.1.1.rst)
 and 2 h 15 min for release 1.1 on an AMD EPYC (runs/release-1.1.rst). A release build adds `SIGNOFF_ARGS=--record`, which
