@@ -30,10 +30,11 @@ interface's 4 ns shift budget, and the views carry its arcs
 | worst hold at FF, top / tile | not timed | +29.2 / +27.4 ps |
 | flat check, SE pins timed | none (the check held them) | 24,040 of 24,040, +1,025.6 / +28.2 ps |
 
-The layout, and with it every other figure, is release 1.1.2's. Both levels
-give `SIGNOFF PASS` (tile 27 checks, top 29), the own checks pass, 10 of
-10, and the views pass their Liberty and pin-order checks. The figures are
-recorded in runs/signoff.csv (commit 3ab125c).
+The layout is release 1.1.2's, and so is every other figure but the counts
+of timed endpoints and exceptions. Both levels give `SIGNOFF PASS` (tile 27
+checks, top 29), the own checks pass, 10 of 10, and the views pass their
+Liberty and pin-order checks. The figures are recorded in runs/signoff.csv
+(commit 3ab125c).
 
 The release was not built by one uninterrupted `make signoff`
 (runs/release-1.2.rst). The build of commit 0748021 from an empty folder
