@@ -101,8 +101,14 @@ Thread count
 ------------
 
 A 4-thread build of release 1.1.2 (commit 719d2ce, ``make signoff
-THREADS=4`` in a fresh clone, from 17:08:58) ran beside this one. Its
-tile's final DEF, netlist, SPEF (but for the date line), reports and LEF
-equal this build's, and its top's placed and tree databases hold the same
-cells at the same places. Its top had not finished when this record was
-written.
+THREADS=4`` in a fresh clone, from 17:08:58) ran beside this one. Every
+stage of both levels up to the views has the same inputs in both commits.
+Compared with ``cmp`` against this 8-thread build, both levels' final DEF,
+routed netlist, final reports at SS, TT and FF, SLVT share and LEF are
+equal, and so are the final SPEFs but for their date line. The top's
+``grt.log`` and the violation counts of its ``drt.log`` are the same line
+for line. The top reached its views at 23:20 (its detailed routing took
+9,155 s and its first ECO round 7,287 s at 4 threads, against 5,562 s and
+3,536 s here). Its Liberty views differ by design, since 719d2ce writes
+them with ``scan_en`` held, so they were not compared, and its sign-off had
+not ended when this record was written.

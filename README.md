@@ -261,7 +261,7 @@ The figures come from each release's build unless a row names another run.
 | Flat timing across the levels | met | func SS +9.2, func FF +7.1, shift SS +1,796.1, shift FF +7.1 ps | +13.9, +10.0, +1,755.4, +10.0 ps | +14.7, +9.7, +1,755.5, +7.7 ps | +10.8, +9.9, +1,755.6, +7.4 ps | +10.8, +9.9, +1,025.6, +9.9 ps, with `scan_en` timed in mode shift | `scripts/flat_timing.sh` in `make checks` |
 | Scan enable in mode shift | every SE and test-enable pin within the 4 ns port budget, setup at SS and hold at FF | not timed | not timed | not timed | not timed | top +1,108.9 / +29.2 ps, tile +3,070.1 / +27.4 ps | sign-off's slack, mode shift |
 | Scan shift, scan ports, four-state reset | pass | pass at both levels (18 chains and 23,335 flops at the top) | the same | the same | the same | the same | `make checks` |
-| Thread count | the same result at 8 and 4 threads | whole flow at 4 threads gave the release's outputs (runs/grt-repeat-02.rst) | both levels' final DEF, netlists, reports, LEF and Liberty identical at 4 threads | not run at 4 threads (4-thread build stopped) | not run at 4 threads | not run at 4 threads (the 4-thread build of 1.1.2 unfinished when released) | runs/release-1.1.rst, runs/release-1.1.1.rst |
+| Thread count | the same result at 8 and 4 threads | whole flow at 4 threads gave the release's outputs (runs/grt-repeat-02.rst) | both levels' final DEF, netlists, reports, LEF and Liberty identical at 4 threads | not run at 4 threads (4-thread build stopped) | not run at 4 threads | layout the same at 4 threads (final DEF, netlists, reports, SPEF, LEF); Liberty and sign-off not compared | runs/release-1.1.rst, runs/release-1.1.1.rst, runs/release-1.2.rst |
 
 The RTL was frozen at commit cc71cbf for releases 1.0 and 1.0.1. Release
 1.1 changes it once, in commit 8d4c4d7, for the SRAM clock gates, with the
@@ -314,10 +314,11 @@ Open. The first five items are misses or unrun checks, each with a row in
 - Hold buffers from clock imbalance: 90 on the top's register pairs (15.6
   ps mean difference at FF) and 112 on SRAM paths (8.9 ps).
 - The tile's registers spread over 25.6 ps at SS (aim 25 ps).
-- No finished 4-thread build of release 1.1.2 or 1.2. A 4-thread build of
-  release 1.1.2 gave the tile's DEF, netlist, SPEF and LEF of the 8-thread
-  build and the same placed and tree databases at the top, and had not
-  finished the top when release 1.2 was recorded.
+- The thread count is compared for the layout only. A 4-thread build of
+  release 1.1.2, whose stages up to the views have release 1.2's inputs,
+  gave the same final DEF, netlist, reports, SPEF and LEF at both levels as
+  release 1.2's 8-thread build. Its Liberty views differ by design, and its
+  sign-off had not ended when release 1.2 was recorded.
 - Review rows H3, H6 and H7 (doc/design_review.rst) are open: no step finer
   than a BUFx12 stage, SRAMs aimed at SS only, and one feed buffer
   (`weight_sram[3]`) on the northern split's net after the centre was
