@@ -190,9 +190,8 @@ proc clock_figures {} {
 
 # The block's own share of the worst port path, as write_timing_model defines it: for an input
 # the setup or hold value that the port needs against the clock pin, for an output the arrival
-# after the clock pin's edge.
-# Only the arcs against the clock are compared, so a path from an input port to an output port
-# (scan_en through the top's scan_out gates) is passed over. Its combinational arc is not compared.
+# after the clock pin's edge. A path from an input port straight to an output port (scan_en
+# through the top's scan_out gates) has no clock arc, so it is passed over and not compared.
 proc port_path {from to side} {
     set options [list -path_delay $side -group_path_count 100000 -endpoint_path_count 4 -unique_paths_to_endpoint]
     if {$from ne ""} {
