@@ -673,8 +673,8 @@ tree in mode ``shift``, at 10 ns. There ``scan_en`` is free, because it
 changes between the last shift edge and a capture edge and back, and its
 paths into every scan flop's SE pin and every clock gate's test enable are
 timed against the shift budget. That leaves it 6 ns at the top and 4 ns in
-the tile, far more than its buffer tree takes, so the repair stages time
-only its hold. They leave ``scan_en`` free, and the functional budgets give
+the tile, more than its buffer trees take (about 4.0 ns at the top and
+0.8 ns in a tile at SS), so the repair stages time only its hold. They leave ``scan_en`` free, and the functional budgets give
 it the same 0 ps of hold outside, so its hold and that of the shift paths
 are repaired with the functional ones.
 

@@ -95,7 +95,10 @@ own checks                             10 of 10            10 of 10
 
 The layout is release 1.1.2's. The tile's DEF, netlist and SPEF equal
 those of the 4-thread build of 719d2ce, and the top's placed and tree
-databases hold the same cells at the same places as that build's.
+databases hold the same cells at the same places as that build's. The
+build's layout pictures (``6_final.png`` of both levels and the top's
+``4_1_clock.png``) are byte for byte release 1.1.2's committed ones
+(runs/release-1.1.2_*.png), so no new pictures were committed.
 
 Thread count
 ------------

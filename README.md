@@ -34,7 +34,8 @@ The layout is release 1.1.2's, and so is every other figure but the counts
 of timed endpoints and exceptions. Both levels give `SIGNOFF PASS` (tile 27
 checks, top 29), the own checks pass, 10 of 10, and the views pass their
 Liberty and pin-order checks. The figures are recorded in runs/signoff.csv
-(commit 3ab125c).
+(commit 3ab125c). The layout pictures of release 1.1.2, the one above
+among them, are byte for byte those of release 1.2's build.
 
 The release was not built by one uninterrupted `make signoff`
 (runs/release-1.2.rst). The build of commit 0748021 from an empty folder
